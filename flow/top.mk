@@ -29,7 +29,7 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place flow/top/cts.mk flow/scripts/pre_cts.tcl fl
 	flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/open_fence.tcl flow/top/clock_balance.tcl flow/top/clock_trunk.tcl \
 	flow/top/clock_gates.tcl \
 	constraints/pcse_top_flow.sdc
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts flow/top/route.mk flow/top/open_fence.tcl
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts flow/top/route.mk flow/top/open_fence.tcl flow/top/route_slew.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt flow/top/trunk_rule.tcl
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/scripts/eco.tcl flow/top/eco.mk constraints/pcse_top_flow.sdc
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco flow/top/final_rc.tcl $(ENGINE_GDS)
