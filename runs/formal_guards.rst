@@ -38,6 +38,12 @@ real block.
      - Pass the clock. The gated registers hold locator and sector data only (locator fields in the intake,
        the bus data, ``engine_din_last`` and the locator shift register in the dispatcher, the egress
        registers), and none of them reaches a guard.
+   * - sequence FIFOs, their counts and pointers
+     - ``memory_map`` turns these small arrays into registers before the model is written. This changes
+       only how the solver sees them, not what they do.
+
+Every assertion is immediate (``always_comb``), so it checks the state of the current cycle, without the
+one-cycle delay of a check in a clocked block.
 
 .. list-table:: Assumptions (``assume`` in ``tests/formal/guards.sv``)
    :header-rows: 1
@@ -69,15 +75,161 @@ invariants for this argument, which the induction must confirm:
   delivery (``skips``, ``quiet``, ``since_choice``). A queued sector therefore sees at most 24 later
   deliveries, and at most 31 later sectors can be queued, so its age is at most 56.
 - At most 64 locators are pending (``committed``). Those whose sectors are not yet dispatched lie within 64
-  numbers of the next one, and the queued ones within 63 + 56 = 119. The table would then never hold the next
-  number, and no FIFO head would equal ``data_sequence``.
+  numbers of the next one, and the queued ones within 64 + 56 = 120. The table therefore never holds the
+  next number, and no FIFO head equals ``data_sequence``.
 
-The induction (task ``proof``, smtbmc with Yices and the assumptions above) did not complete. With k = 2 and
-with k = 4 the base case passed, and the last induction step was still in the solver after 29 minutes, when
-both runs were stopped, so this is not a proof. Earlier runs of the same harness ended with counterexamples
-to induction, each from a state that the invariants then missed (a stale ``write_sequence`` during
-assembly, an unused dispatcher state code, a ``loc_count`` above 4, a push into a full FIFO). Each was closed by a further invariant. No run found a
-reachable trace that sets either guard.
+The invariants below state this argument. In the table, the lead is ``committed`` minus the queued sectors
+(the locator stream's lead over the data stream, from -32 to 64), a number is listed when its bit in
+``sequence_valid`` is set, and a number has arrived when its locator has passed the intake and the table
+write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - invariants
+     - what each states, and why it holds
+   * - ``settle_count``, ``first_*``, ``*_time``, ``quiet_*``, ``stage_*``, ``slice_*``, ``send_*``,
+       ``whole_locator``, ``sending``
+     - The reset phase and the delivery timing, unchanged from the first version. The delivery takes at least
+       eight cycles from one choice to the next, and an engine's staging slice drains within two cycles of
+       its last beat.
+   * - ``committed_limit``, ``committed_full``, ``write_*``, ``table_number``, ``choice_room``,
+       ``fifo_count``, ``fifo_pointers``, ``serve_head``, ``state_code``
+     - The queue never holds more than 64 locators, the numbers in the intake pipeline are the last ones
+       taken, a sector is pushed only into a FIFO with room, and a delivery reads the head of its FIFO,
+       whose locator is listed.
+   * - ``stream_lead``, ``lead_range``
+     - ``next_sequence`` minus ``data_sequence`` equals the lead modulo 128, and the lead lies from -32 to
+       64. Both streams number in order, and a delivery frees one entry and pops one sector.
+   * - ``pending_count``
+     - ``committed`` equals the locators in the intake pipeline, plus the queued sectors whose locator has
+       arrived, plus the arrived locators whose sectors are not yet dispatched. It replaces the count of
+       listed table bits of the first version with a count over the 32 FIFO slots.
+   * - ``listed_waiting``, ``listed_known``, ``listed_range`` (each number)
+     - A number is listed if it has arrived and its sector is not yet dispatched, and only then or while it
+       is queued. Every listed number was taken 1 to 120 numbers before ``next_sequence``.
+   * - ``sent_queued``, ``queued_age``, ``listed_queued`` (each number)
+     - A dispatched number whose locator has not arrived is queued. A queued number was dispatched 1 to 56
+       sectors ago, and it is listed exactly when its locator has arrived.
+   * - ``age_sum``, ``age_range``, ``pop_limit``, ``listed_slot`` (each FIFO slot)
+     - The age equation above, the age bound of 56, the bound on later deliveries (3 for each earlier sector
+       of the same FIFO, plus the engine's skips), and the slot's number listed exactly when it has arrived.
+   * - ``fifo_order``, ``older_count``, ``older_head``, ``older_last``, ``younger_first``, ``age_distinct``
+       (each FIFO slot)
+     - Each FIFO holds its sectors oldest first. ``older_left`` counts the sectors of another FIFO that are
+       older than this one, so the last of them is older and the next one younger. No two queued sectors
+       have the same age. These 912 checks, 496 of them a plain inequality of two ages, replace the 1,792
+       pairwise comparisons of the first version.
+   * - ``skip_limit``, ``skip_turn``, ``skip_arrived``, ``idle_arrived`` (each engine)
+     - The round-robin bound. A later sector can be delivered ahead of an engine's head only once that head
+       has arrived, and the pointer reaches the engine within three choices.
+
+The induction (task ``proof``, smtbmc with Yices, depth 1, the assumptions above) did not complete. The
+invariants were then checked one at a time as far as time allowed, as described below. Eleven of these
+checks stayed undecided and the invariants of each number were not run one by one, so this is not a proof.
+
+Cause and fixes
+---------------
+
+The first version put every assertion in a clocked block. Yosys then registers each condition and its
+enable, which added 3,436 one-bit registers to the model, and each check saw the previous cycle, so depth 2
+was needed for what is a one-step induction. The assertions are now immediate and the proof runs at depth 1.
+The sequence FIFOs, their counts and pointers reached the solver as SMT arrays, and ``memory_map`` now turns
+them into registers. With these two changes the bounded check takes 4 s instead of 59 s, and the cover
+check 4 s instead of 13 s.
+
+The first version compared every pair of queued sectors (1,792 comparisons of 7-bit ages) and counted the
+listed bits of the 128-entry table. The new set states the FIFO order and one boundary for each pair of
+FIFOs, so the model has 1,912 assertions in 11,433 cells, against 2,216 in 15,904 before.
+
+Note that yosys-slang elaborates a select whose index is a cast of a procedural loop variable
+(``a[e][3'(s + 1)]`` inside a ``for`` loop) to a constant unknown, which the formal flow then leaves free. In
+a draft of the new set, half of the FIFO order assertions checked a free value, and the induction found a
+false counterexample at once. No select index in the harness is now a cast of a loop variable, and no
+assertion input of the model is a constant unknown.
+
+The step still did not finish in one query. To find out which invariants make it hard, each assertion was
+checked on its own at step 1 against all 1,912 at step 0, with an incremental Yices session and a limit of
+150 s each (three sessions, about 46 minutes of solver time). This is the induction step split by property,
+so a full set of passes together with the base case would be a proof. The model of this run also held
+seven checks of the same kind for one free number and one free slot, which follow from the checks of every
+number and every slot. No check found a counterexample to induction.
+
+.. list-table:: Induction step, one assertion at a time (limit 150 s)
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - invariants
+     - count
+     - passed
+     - stopped
+     - not run
+   * - reset, timing, intake and delivery invariants, both guards
+     - 100
+     - 99
+     - 1 (``pending_count``)
+     - 0
+   * - FIFO order, boundaries and distinct ages
+     - 912
+     - 912
+     - 0
+     - 0
+   * - ``age_sum``, ``age_range``, ``pop_limit``
+     - 96
+     - 96
+     - 0
+     - 0
+   * - ``listed_slot``
+     - 32
+     - 0
+     - 8
+     - 24
+   * - ``skip_arrived``
+     - 4
+     - 0
+     - 2
+     - 2
+   * - the six invariants of each number
+     - 768
+     - 0
+     - 0
+     - 768
+   * - total
+     - 1,912
+     - 1,107
+     - 11
+     - 794
+
+Most single checks pass in under 5 s, and the slowest passed one took 16 s. Some of the others were then
+run alone in a fresh solver with a longer limit:
+
+.. list-table:: Single checks with a longer limit
+   :header-rows: 1
+   :widths: 50 50
+
+   * - check
+     - result
+   * - ``listed_slot`` of engine 0, slot 0
+     - passed in 377 s
+   * - ``listed_queued`` of number 37
+     - passed in 251 s
+   * - ``queued_age`` of number 37
+     - passed in 50 s
+   * - ``pending_count``
+     - still running after 900 s
+   * - ``skip_arrived`` of engine 1
+     - still running after 900 s
+
+At these times the 768 number checks alone would take many hours. With the number held free instead
+(one check for all 128 numbers, on a draft with the free-number checks), ``listed_waiting`` passed in 81 s,
+while ``listed_queued``, ``queued_age`` and the free-slot form of ``listed_slot`` were still running after
+600 s. The hard checks all read a table bit or a FIFO slot at a number or position that the solver must
+choose.
+
+ABC's ``pdr`` was also run on the whole model as a second engine. It reached frame 10 after three minutes
+without proving any assertion, and was stopped. The first checked cycle lies 19 frames deep, behind the
+reset, so it was not added as a task.
 
 Runs
 ----
@@ -91,67 +243,70 @@ Runs
      - engine and depth
      - result
      - time
-   * - ``proof``
-     - k-induction of both guards with the invariants
-     - smtbmc yices, k = 2
-     - undecided (stopped in the last induction step, also at k = 4)
+   * - ``proof`` before
+     - k-induction with the first invariant set
+     - smtbmc yices, k = 2 and 4
+     - undecided, stopped in the last induction step
      - stopped after 29 min
+   * - ``proof`` now
+     - k-induction with the new set
+     - smtbmc yices, k = 1
+     - undecided, stopped by the limit in the induction step (base case passed)
+     - 25 min (limit)
    * - ``bounded``
      - both guards from power-up, bounded only
      - smtbmc yices, 30 steps
-     - pass to step 29, which is 11 cycles after reset
-     - 59 s
+     - pass to step 29, the 11th checked cycle
+     - 4 s (59 s before)
    * - ``cover``
      - legal traffic reaches delivery and dispatch
      - smtbmc yices, 40 steps
      - both covers reached (steps 25 and 28)
-     - 13 s
+     - 4 s (13 s before)
    * - ``intake_mutant``
      - intake guard wired one number early
      - smtbmc yices, 40 steps, expect fail
-     - fails as expected at step 26
-     - 6 s
+     - fails as expected at step 25
+     - 5 s
    * - ``dispatch_mutant``
      - dispatcher guard wired one sector early
      - smtbmc yices, 40 steps, expect fail
-     - fails as expected at step 25
-     - 5 s
+     - fails as expected at step 24
+     - 3 s
 
-Each task was run on its own; ``run.sh`` as a whole has not been run, and it fails while the proof is
-undecided. The bounded check is far too short to reach either guard, which needs at least 64 sectors dispatched and
+``make formal`` (``tests/formal/run.sh``) was run as a whole and fails, because the proof is undecided:
+
+::
+
+   formal: bounded passed in 4 s
+   formal: cover passed in 4 s
+   formal: intake_mutant passed in 5 s
+   formal: dispatch_mutant passed in 3 s
+   [../../build/formal/guards_proof] summary: engine_0 (smtbmc yices) returned pass for basecase
+   [../../build/formal/guards_proof] DONE (TIMEOUT, rc=8)
+   formal: proof FAILED in 1502 s (status TIMEOUT 8 11, see ../../build/formal/proof.log)
+   4 passed, 1 failed
+
+The whole run took 1,502 s, nearly all of it in the proof.
+
+The bounded check is far too short to reach either guard, which needs at least 64 sectors dispatched and
 at least 128 locator numbers taken. It only shows that the harness, the reset and the first deliveries are
-consistent.
-
-::
-
-   [guards_bounded] summary: engine_0 (smtbmc yices) returned pass
-   [guards_bounded] DONE (PASS, rc=0)
-   [guards_cover] summary:   reached cover statement pcse_formal.sector_queued at guards.sv:127.7-127.102 step 25
-   [guards_cover] summary:   reached cover statement pcse_formal.locator_read at guards.sv:126.7-126.114 step 28
-
-Each check fails on a bad input. ``run.sh`` builds two mutants in ``build/formal/mutants/`` with ``sed``
-from ``rtl/``: the intake's guard compares the number before the next one, and the dispatcher's guard compares
-the number of the last dispatched sector. Bounded checks of the same harness find a legal stream that sets
-each guard (tasks ``intake_mutant`` and ``dispatch_mutant``, run with ``expect fail``).
-
-::
-
-   [guards_intake_mutant] summary:   failed assertion pcse_formal.intake_guard at guards.sv:118.7-118.61 step 26
-   [guards_intake_mutant] DONE (FAIL, rc=0)
-   [guards_dispatch_mutant] summary:   failed assertion pcse_formal.dispatch_guard at guards.sv:119.7-119.64 step 25
-   [guards_dispatch_mutant] DONE (FAIL, rc=0)
-
-The cover task shows that the assumptions leave legal traffic: a locator is read from the queue and a sector
-is queued for an engine.
+consistent. Each check still fails on a bad input. ``run.sh`` builds two mutants in
+``build/formal/mutants/`` with ``sed`` from ``rtl/``: the intake's guard compares the number before the next
+one, and the dispatcher's guard compares the number of the last dispatched sector. Bounded checks of the
+same harness find a legal stream that sets each guard, one step earlier than with the clocked assertions.
+The cover task shows that the assumptions leave legal traffic: a locator is read from the queue and a
+sector is queued for an engine.
 
 Open
 ----
 
-Neither guard is proved unreachable yet. The induction in task ``proof`` must finish with a pass before the
-review row or the specification can say so, and ``run.sh`` fails until it does. It is limited by the
-``timeout`` option to 25 minutes. If it ends in a counterexample to induction, the invariant that the trace
-breaks is the next work, as for the earlier ones. The invariant argument does not depend on engine latency,
-so the hand derivation's bound of 47 sectors in one search is neither used nor checked here.
+Neither guard is proved unreachable. The ``proof`` task must finish with a pass before the review row or
+the specification can say so, and ``make formal`` fails until it does. The next work is on the checks that
+stayed undecided when taken alone: ``pending_count``, ``listed_slot``, ``skip_arrived`` and the invariants
+of each number. If you split the step by property as above, each of them must pass, together with the
+base case, before you can take the split as a proof. The invariant argument does not depend on engine
+latency, so the hand derivation's bound of 47 sectors in one search is neither used nor checked here.
 
 The checks cover one reset from power-up in functional mode. Later resets, test mode and the engine's own
 logic behind its staging register are not covered. The abstracted engines and the free data beats make the

@@ -95,7 +95,7 @@ module pcse_formal
 `endif
 
   // Follow the reset through its registers
-  always @(posedge clk) begin
+  always_comb begin
     if (reset_cycles >= 5'd1) begin
       assert (u_top.u_reset_sync.stage1 == (reset_cycles >= 5'd17));
     end
@@ -113,7 +113,7 @@ module pcse_formal
   end
 
   // Neither guard ever holds a stream
-  always @(posedge clk) begin
+  always_comb begin
     if (checking) begin
       intake_guard: assert (!u_top.u_intake.sequence_taken);
       dispatch_guard: assert (!u_top.u_dispatch.sequence_busy);

@@ -7,28 +7,27 @@ module guard_invariants
 );
 
   localparam int SLOTS = SEQUENCE_FIFO_DEPTH;
+  localparam int NUMBERS = 2**SEQUENCE_BITS;
 
   typedef logic [SEQUENCE_BITS-1:0] number_t;
 
   logic                      checking;
-  logic [ENGINES-1:0]        engine_reset_n;
   logic                      top_reset_n;
 
   // Design state under the proof
   number_t                   next_sequence;
   number_t                   data_sequence;
   logic [6:0]                committed;
-  logic [2**SEQUENCE_BITS-1:0] sequence_valid;
+  logic [NUMBERS-1:0]        sequence_valid;
   logic [2:0]                state;
   logic [1:0]                loc_engine;
-  logic                      read_grant;
-  logic                      sector_start;
   logic [1:0]                data_choice;
+  logic [2:0]                loc_count;
   logic [1:0]                in_flight;
   logic [ENGINES-1:0][3:0]   count;
   logic [ENGINES-1:0][2:0]   read_pointer;
   logic [ENGINES-1:0][2:0]   write_pointer;
-  number_t                   slot_number [ENGINES][SLOTS];
+  logic [ENGINES-1:0][SLOTS-1:0][SEQUENCE_BITS-1:0] slot_number;
   logic [ENGINES-1:0]        push;
   logic [ENGINES-1:0]        pop;
   logic [ENGINES-1:0]        head_arrived;
@@ -41,8 +40,8 @@ module guard_invariants
   logic [ENGINES-1:0]        slice_spare;
 
   // Ghost state
-  logic [4:0]                younger_pops [ENGINES][SLOTS];
-  logic [3:0]                older_left [ENGINES][SLOTS][ENGINES];
+  logic [ENGINES-1:0][SLOTS-1:0][4:0] younger_pops;
+  logic [ENGINES-1:0][SLOTS-1:0][ENGINES-1:0][3:0] older_left;
   logic [ENGINES-1:0][2:0]   skips;
   logic [ENGINES-1:0][3:0]   quiet;
   logic [3:0]                since_choice;
@@ -51,14 +50,19 @@ module guard_invariants
   // Derived values
   logic signed [7:0]         lead;
   logic [5:0]                queued;
-  logic [ENGINES-1:0][2:0]   head_slot;
   logic                      serving;
-  logic [7:0]                listed;
-  logic [5:0]                visible_slots;
+  logic [ENGINES-1:0][SLOTS-1:0][SEQUENCE_BITS-1:0] slot_age;
+  logic [ENGINES-1:0][SLOTS-1:0][2:0] position;
+  logic [ENGINES-1:0][SLOTS-1:0] occupied;
+  logic [ENGINES-1:0][SEQUENCE_BITS-1:0] head_number;
+  logic [ENGINES-1:0][SEQUENCE_BITS-1:0] head_age;
+  logic [ENGINES-1:0][ENGINES-1:0][3:0] head_older_left;
+  logic [NUMBERS-1:0]        queued_numbers;
+  logic [ENGINES-1:0][SLOTS-1:0] arrived;
+  logic [5:0]                arrived_count;
+  number_t                   read_sequence;
 
   assign top_reset_n = pcse_formal.u_top.top_rst_n;
-  assign engine_reset_n = {pcse_formal.u_top.u_engine3.reset_n, pcse_formal.u_top.u_engine2.reset_n,
-                           pcse_formal.u_top.u_engine1.reset_n, pcse_formal.u_top.u_engine0.reset_n};
   assign checking = pcse_formal.checking;
 
   assign next_sequence = pcse_formal.u_top.u_intake.next_sequence;
@@ -67,26 +71,14 @@ module guard_invariants
   assign sequence_valid = pcse_formal.u_top.u_locq.sequence_valid;
   assign state = pcse_formal.u_top.u_dispatch.state;
   assign loc_engine = pcse_formal.u_top.u_dispatch.loc_engine;
-  assign read_grant = pcse_formal.u_top.read_grant;
-  assign sector_start = pcse_formal.u_top.u_dispatch.sector_start;
   assign data_choice = pcse_formal.u_top.u_dispatch.data_choice;
+  assign loc_count = pcse_formal.u_top.u_dispatch.loc_count;
+  assign read_sequence = pcse_formal.u_top.u_dispatch.read_sequence;
   assign head_arrived = pcse_formal.u_top.u_dispatch.head_arrived;
   assign loc_ready_seen = pcse_formal.u_top.u_dispatch.loc_ready_seen;
   assign loc_valid = pcse_formal.u_top.engine_loc_valid;
   assign in_flight = 2'(pcse_formal.u_top.u_intake.in_locator) + 2'(pcse_formal.u_top.u_intake.write_valid)
                      + 2'(pcse_formal.u_top.u_locq.table_write);
-
-  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_fifo
-    assign count[engine] = pcse_formal.u_top.u_dispatch.fifo_count[engine];
-    assign read_pointer[engine] = pcse_formal.u_top.u_dispatch.fifo_read[engine];
-    assign write_pointer[engine] = pcse_formal.u_top.u_dispatch.fifo_write[engine];
-    assign push[engine] = pcse_formal.u_top.u_dispatch.fifo_push[engine];
-    assign pop[engine] = pcse_formal.u_top.u_dispatch.fifo_pop[engine];
-    assign head_slot[engine] = read_pointer[engine];
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      assign slot_number[engine][slot] = pcse_formal.u_top.u_dispatch.fifo_memory[engine][slot];
-    end
-  end
 
   assign stage_full = {pcse_formal.u_top.u_engine3.u_stage.full, pcse_formal.u_top.u_engine2.u_stage.full,
                        pcse_formal.u_top.u_engine1.u_stage.full, pcse_formal.u_top.u_engine0.u_stage.full};
@@ -109,12 +101,57 @@ module guard_invariants
   assign lead = $signed({1'b0, committed}) - $signed({2'b0, queued});
   assign serving = state == 3'd1 || state == 3'd2;
 
-  // Count, for each queued sector, the later sectors already delivered and the
-  // earlier sectors still queued in each other FIFO
-  always_ff @(posedge clk) begin
+  // Read the FIFOs. Keep every cast of a loop variable out of select indices, because
+  // yosys-slang elaborates such a select to an unknown value that the solver leaves free.
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_fifo
+    assign count[engine] = pcse_formal.u_top.u_dispatch.fifo_count[engine];
+    assign read_pointer[engine] = pcse_formal.u_top.u_dispatch.fifo_read[engine];
+    assign write_pointer[engine] = pcse_formal.u_top.u_dispatch.fifo_write[engine];
+    assign push[engine] = pcse_formal.u_top.u_dispatch.fifo_push[engine];
+    assign pop[engine] = pcse_formal.u_top.u_dispatch.fifo_pop[engine];
+    assign head_number[engine] = slot_number[engine][read_pointer[engine]];
+    assign head_age[engine] = slot_age[engine][read_pointer[engine]];
+    assign head_older_left[engine] = older_left[engine][read_pointer[engine]];
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      assign slot_number[engine][slot] = pcse_formal.u_top.u_dispatch.fifo_memory[engine][slot];
+      assign slot_age[engine][slot] = number_t'(data_sequence - slot_number[engine][slot]);
+      assign position[engine][slot] = 3'(3'(slot) - read_pointer[engine]);
+      assign occupied[engine][slot] = 4'(position[engine][slot]) < count[engine];
+      assign arrived[engine][slot] = occupied[engine][slot]
+                                     && $signed({2'b0, slot_age[engine][slot]}) + $signed({lead[7], lead})
+                                        >= $signed(9'(in_flight) + 9'sd1);
+    end
+  end
+
+  // Mark the numbers that wait in a sequence FIFO
+  always_comb begin
+    queued_numbers = '0;
     for (int engine = 0; engine < ENGINES; engine++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (push[engine] && 3'(slot) == write_pointer[engine]) begin
+        if (occupied[engine][slot]) begin
+          queued_numbers = queued_numbers | (NUMBERS'(1) << slot_number[engine][slot]);
+        end
+      end
+    end
+  end
+
+  // Count the queued sectors whose locator has arrived
+  always_comb begin
+    arrived_count = '0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        arrived_count = arrived_count + 6'(arrived[engine][slot]);
+      end
+    end
+  end
+
+  // Count, for each queued sector, the later sectors already delivered and the
+  // earlier sectors still queued in each other FIFO
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_order
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (push[engine] && write_pointer[engine] == 3'(slot)) begin
           younger_pops[engine][slot] <= '0;
           for (int other = 0; other < ENGINES; other++) begin
             older_left[engine][slot][other] <= count[other] - 4'(pop[other]);
@@ -132,27 +169,22 @@ module guard_invariants
         end
       end
     end
-  end
 
-  // Count later sectors delivered since each engine was last served
-  always_ff @(posedge clk) begin
-    for (int engine = 0; engine < ENGINES; engine++) begin
+    // Count later sectors delivered since the engine was last served
+    always_ff @(posedge clk) begin
       if (!top_reset_n || pop[engine] || count[engine] == '0) begin
         skips[engine] <= '0;
       end else begin
         for (int other = 0; other < ENGINES; other++) begin
-          if (other != engine && pop[other] && older_left[engine][head_slot[engine]][other] == '0
-              && skips[engine] != 3'd7) begin
+          if (other != engine && pop[other] && head_older_left[engine][other] == '0 && skips[engine] != 3'd7) begin
             skips[engine] <= skips[engine] + 1'b1;
           end
         end
       end
     end
-  end
 
-  // Count cycles since each engine last saw a locator beat and since the last choice
-  always_ff @(posedge clk) begin
-    for (int engine = 0; engine < ENGINES; engine++) begin
+    // Count cycles since the engine last saw a locator beat
+    always_ff @(posedge clk) begin
       if (!top_reset_n) begin
         quiet[engine] <= 4'd15;
       end else if (loc_valid[engine]) begin
@@ -161,6 +193,10 @@ module guard_invariants
         quiet[engine] <= quiet[engine] + 1'b1;
       end
     end
+  end
+
+  // Count cycles since the reset and since the last choice of a locator
+  always_ff @(posedge clk) begin
     if (!top_reset_n) begin
       settled <= '0;
     end else if (settled != 4'd15) begin
@@ -175,34 +211,12 @@ module guard_invariants
     end
   end
 
-  // Count the table entries and the queued sectors whose locator is listed
+  // Reset, intake and delivery
   always_comb begin
-    listed = '0;
-    for (int number = 0; number < 2**SEQUENCE_BITS; number++) begin
-      listed = listed + 8'(sequence_valid[number]);
-    end
-    visible_slots = '0;
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (3'(3'(slot) - read_pointer[engine]) < count[engine] && sequence_valid[slot_number[engine][slot]]) begin
-          visible_slots = visible_slots + 1'b1;
-        end
-      end
-    end
-  end
-
-  // Return the sectors dispatched since a queued one
-  function automatic logic [7:0] age(input number_t number);
-    return 8'(number_t'(data_sequence - number));
-  endfunction
-
-  always @(posedge clk) begin
     if (checking) begin
-      // Cycles since the top left reset
       settle_count: assert (pcse_formal.reset_cycles == 5'd31 ? settled >= 4'd12
                                                               : settled == 4'(pcse_formal.reset_cycles - 5'd19));
 
-      // First locator after the reset
       first_slice: assert (settled != '0 || (!pcse_formal.u_top.u_intake.u_loc_slice.in_ready
                                              && !pcse_formal.u_top.u_intake.u_loc_slice.out_valid
                                              && !pcse_formal.u_top.u_intake.u_loc_slice.spare_valid));
@@ -212,131 +226,181 @@ module guard_invariants
       first_listed: assert (settled >= 4'd5 || sequence_valid == '0);
       first_arrived: assert (settled >= 4'd6 || head_arrived == '0);
 
-      // Intake and queue
       committed_limit: assert (committed <= 7'd64);
       committed_full: assert (committed != 7'd64 || pcse_formal.u_top.u_intake.queue_full
                               || pcse_formal.u_top.u_intake.recent_start);
       stream_lead: assert (number_t'(next_sequence - data_sequence) == number_t'(lead));
+      lead_range: assert (lead >= -8'sd32 && lead <= 8'sd64);
+      pending_count: assert ($signed({1'b0, committed}) == $signed(9'(in_flight)) + $signed(9'(arrived_count))
+                             + (lead > $signed(8'(in_flight)) ? $signed({lead[7], lead}) - $signed(9'(in_flight)) : 9'sd0));
       write_alone: assert (!pcse_formal.u_top.u_intake.write_valid || !pcse_formal.u_top.u_intake.in_locator);
       write_number: assert (!(pcse_formal.u_top.u_intake.write_valid || pcse_formal.u_top.u_intake.in_locator)
                             || pcse_formal.u_top.u_intake.write_sequence == number_t'(next_sequence - 1'b1));
       table_number: assert (!pcse_formal.u_top.u_locq.table_write
                             || pcse_formal.u_top.u_locq.table_sequence == number_t'(next_sequence - number_t'(in_flight)));
 
-      for (int number = 0; number < 2**SEQUENCE_BITS; number++) begin
-        if (8'(number_t'(next_sequence - number_t'(number))) >= 8'(in_flight) + 8'd1
-            && $signed({1'b0, 8'(number_t'(next_sequence - number_t'(number)))}) <= $signed({lead[7], lead})) begin
-          assert (sequence_valid[number]);
-        end
-      end
-
-      pending_count: assert (8'(committed) == listed + 8'(in_flight));
-      listed_count: assert (listed == 8'(visible_slots)
-                            + (lead > $signed(8'(in_flight)) ? 8'(lead - $signed(8'(in_flight))) : 8'd0));
-
-      // Next sector goes to a FIFO with room
       choice_room: assert (pcse_formal.u_top.u_dispatch.sector_active || !pcse_formal.u_top.u_dispatch.data_found
                            || count[data_choice] < 4'd8);
 
-      // Delivery in progress
       if (serving) begin
-        assert (count[loc_engine] != '0
-                            && pcse_formal.u_top.u_dispatch.read_sequence
-                               == slot_number[loc_engine][head_slot[loc_engine]]
-                            && sequence_valid[pcse_formal.u_top.u_dispatch.read_sequence]);
+        serve_head: assert (count[loc_engine] != '0 && read_sequence == head_number[loc_engine]
+                            && sequence_valid[read_sequence]);
       end
       idle_settled: assert (state != 3'd0 || since_choice >= 4'd8);
       state_code: assert (state <= 3'd4);
       first_choice: assert (state == 3'd0 || settled >= 4'd7);
-      send_count: assert (state != 3'd4 || pcse_formal.u_top.u_dispatch.loc_count <= 3'd4);
+      send_count: assert (state != 3'd4 || loc_count <= 3'd4);
       lookup_time: assert (state != 3'd1 || since_choice == '0);
       read_time: assert (state != 3'd2 || since_choice >= 4'd1);
       capture_time: assert (state != 3'd3 || since_choice >= 4'd2);
-      send_time: assert (state != 3'd4 || since_choice >= 4'd3 + 4'(pcse_formal.u_top.u_dispatch.loc_count));
+      send_time: assert (state != 3'd4 || since_choice >= 4'd3 + 4'(loc_count));
+    end
+  end
 
-      for (int engine = 0; engine < ENGINES; engine++) begin
-        // Sequence FIFO
-        assert (count[engine] <= 4'd8);
-        assert (write_pointer[engine] == 3'(read_pointer[engine] + 3'(count[engine])));
+  // Each sequence number is listed exactly while its locator is pending and has arrived
+  for (genvar number = 0; number < NUMBERS; number++) begin : g_number
+    logic [7:0] taken_since;
+    logic [7:0] sent_since;
+    logic       waiting;
+
+    assign taken_since = 8'(number_t'(next_sequence - number_t'(number)));
+    assign sent_since = 8'(number_t'(data_sequence - number_t'(number)));
+    assign waiting = taken_since >= 8'(in_flight) + 8'd1 && $signed({1'b0, taken_since}) <= $signed({lead[7], lead});
+
+    always_comb begin
+      if (checking) begin
+        if (waiting) begin
+          listed_waiting: assert (sequence_valid[number]);
+        end
+        if (sequence_valid[number]) begin
+          listed_known: assert (waiting || queued_numbers[number]);
+          listed_range: assert (taken_since != '0 && taken_since <= 8'd120);
+        end
+        if (sent_since != '0 && $signed({1'b0, sent_since}) <= $signed(9'(in_flight)) - $signed({lead[7], lead})) begin
+          sent_queued: assert (queued_numbers[number]);
+        end
+        if (queued_numbers[number]) begin
+          queued_age: assert (sent_since != '0 && sent_since <= 8'd56);
+          listed_queued: assert (sequence_valid[number]
+                                 == ($signed({1'b0, sent_since}) + $signed({lead[7], lead}) >= $signed(9'(in_flight) + 9'sd1)));
+        end
+      end
+    end
+  end
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine_check
+    always_comb begin
+      if (checking) begin
+        fifo_count: assert (count[engine] <= 4'd8);
+        fifo_pointers: assert (write_pointer[engine] == 3'(read_pointer[engine] + 3'(count[engine])));
 
         // Staging register and its input slice, which leave reset a cycle after the top
         if (settled == 4'd1) begin
-          assert (!stage_full[engine] && stage_beats[engine] == '0 && slice_beats[engine] == '0);
+          stage_reset: assert (!stage_full[engine] && stage_beats[engine] == '0 && slice_beats[engine] == '0);
         end
         if (settled >= 4'd2) begin
-          assert (slice_ready[engine] == !slice_spare[engine]);
-          assert (!slice_spare[engine] || slice_beats[engine] == 2'd2);
-          assert (stage_beats[engine] <= 3'd4);
+          slice_ready_spare: assert (slice_ready[engine] == !slice_spare[engine]);
+          slice_spare_full: assert (!slice_spare[engine] || slice_beats[engine] == 2'd2);
+          stage_count: assert (stage_beats[engine] <= 3'd4);
         end
-        assert (loc_valid[engine] == (state == 3'd4 && loc_engine == 2'(engine)));
+        sending: assert (loc_valid[engine] == (state == 3'd4 && loc_engine == 2'(engine)));
         if (settled != '0 && state == 3'd4 && loc_engine == 2'(engine)) begin
           if (stage_full[engine]) begin
-            assert (stage_beats[engine] == '0 && 3'(slice_beats[engine]) == pcse_formal.u_top.u_dispatch.loc_count);
+            send_full: assert (stage_beats[engine] == '0 && 3'(slice_beats[engine]) == loc_count);
           end else begin
-            assert (stage_beats[engine] + 3'(slice_beats[engine]) == pcse_formal.u_top.u_dispatch.loc_count);
+            send_beats: assert (stage_beats[engine] + 3'(slice_beats[engine]) == loc_count);
           end
         end
         if (settled != '0 && !(state == 3'd4 && loc_engine == 2'(engine))) begin
-          assert ((slice_beats[engine] == '0 && stage_beats[engine] == '0)
-                  || (!stage_full[engine] && 4'(stage_beats[engine]) + 4'(slice_beats[engine]) == 4'd5));
+          whole_locator: assert ((slice_beats[engine] == '0 && stage_beats[engine] == '0)
+                                 || (!stage_full[engine] && 4'(stage_beats[engine]) + 4'(slice_beats[engine]) == 4'd5));
         end
-        assert (settled == '0 || quiet[engine] < 4'd3 || (slice_beats[engine] == '0 && stage_beats[engine] == '0));
+        quiet_empty: assert (settled == '0 || quiet[engine] < 4'd3
+                             || (slice_beats[engine] == '0 && stage_beats[engine] == '0));
         if (settled != '0 && !(state == 3'd4 && loc_engine == 2'(engine)) && quiet[engine] < 4'd3) begin
-          assert (4'(slice_beats[engine]) + quiet[engine] <= 4'd2 || slice_beats[engine] == '0);
+          quiet_drain: assert (4'(slice_beats[engine]) + quiet[engine] <= 4'd2 || slice_beats[engine] == '0);
         end
-        assert (settled < 4'd3 || quiet[engine] < 4'd5 || loc_ready_seen[engine]);
-        assert ((loc_engine == 2'(engine) && (state == 3'd0 || state == 3'd4)) || quiet[engine] == 4'd15
-                || quiet[engine] > since_choice);
+        quiet_ready: assert (settled < 4'd3 || quiet[engine] < 4'd5 || loc_ready_seen[engine]);
+        quiet_choice: assert ((loc_engine == 2'(engine) && (state == 3'd0 || state == 3'd4)) || quiet[engine] == 4'd15
+                              || quiet[engine] > since_choice);
 
-        // Round robin fairness toward each waiting engine
-        assert (skips[engine] <= 3'd3);
+        // Round robin fairness toward a waiting engine
+        skip_limit: assert (skips[engine] <= 3'd3);
         if (count[engine] != '0 && !(loc_engine == 2'(engine) && serving)) begin
-          assert (4'(skips[engine]) + 4'(2'(2'(engine) - loc_engine - 2'd1))
-                              + 4'(serving && older_left[engine][head_slot[engine]][loc_engine] == '0) <= 4'd3);
+          skip_turn: assert (4'(skips[engine]) + 4'(2'(2'(engine) - loc_engine - 2'd1))
+                             + 4'(serving && head_older_left[engine][loc_engine] == '0) <= 4'd3);
         end
         if (skips[engine] != '0) begin
-          assert (count[engine] != '0 && head_arrived[engine]
-                                && sequence_valid[slot_number[engine][head_slot[engine]]]);
+          skip_arrived: assert (count[engine] != '0 && head_arrived[engine] && sequence_valid[head_number[engine]]);
         end
         if (state == 3'd0 && head_arrived[engine]) begin
-          assert (count[engine] != '0 && sequence_valid[slot_number[engine][head_slot[engine]]]);
+          idle_arrived: assert (count[engine] != '0 && sequence_valid[head_number[engine]]);
         end
+      end
+    end
 
-        // Each queued sector
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if (3'(3'(slot) - read_pointer[engine]) < count[engine]) begin
-            assert (age(slot_number[engine][slot])
-                              == 8'd1 + 8'(younger_pops[engine][slot])
-                                 + 8'(count[engine] - 4'd1 - 4'(3'(3'(slot) - read_pointer[engine])))
-                                 + (engine == 0 ? 8'd0 : 8'(count[0] - older_left[engine][slot][0]))
-                                 + (engine == 1 ? 8'd0 : 8'(count[1] - older_left[engine][slot][1]))
-                                 + (engine == 2 ? 8'd0 : 8'(count[2] - older_left[engine][slot][2]))
-                                 + (engine == 3 ? 8'd0 : 8'(count[3] - older_left[engine][slot][3])));
-            for (int other = 0; other < ENGINES; other++) begin
-              if (other != engine) begin
-                assert (older_left[engine][slot][other] <= count[other]);
+    // Each queued sector
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_check
+      localparam int NEXT = (slot + 1) % SLOTS;
+
+      logic [7:0] later_queued;
+
+      assign later_queued = 8'(count[engine] - 4'd1 - 4'(position[engine][slot]))
+                            + (engine == 0 ? 8'd0 : 8'(count[0] - older_left[engine][slot][0]))
+                            + (engine == 1 ? 8'd0 : 8'(count[1] - older_left[engine][slot][1]))
+                            + (engine == 2 ? 8'd0 : 8'(count[2] - older_left[engine][slot][2]))
+                            + (engine == 3 ? 8'd0 : 8'(count[3] - older_left[engine][slot][3]));
+
+      always_comb begin
+        if (checking && occupied[engine][slot]) begin
+          age_sum: assert (8'(slot_age[engine][slot]) == 8'd1 + 8'(younger_pops[engine][slot]) + later_queued);
+          age_range: assert (slot_age[engine][slot] != '0 && slot_age[engine][slot] <= 7'd56);
+          pop_limit: assert (5'(younger_pops[engine][slot])
+                             <= 5'd3 * 5'(3'd7 - position[engine][slot]) + 5'(skips[engine]));
+          listed_slot: assert (sequence_valid[slot_number[engine][slot]]
+                               == ($signed({1'b0, 8'(slot_age[engine][slot])}) + $signed({lead[7], lead})
+                                   >= $signed(9'(in_flight) + 9'sd1)));
+          if (4'(position[engine][slot]) + 4'd1 < count[engine]) begin
+            fifo_order: assert (slot_age[engine][slot] > slot_age[engine][NEXT]);
+          end
+        end
+      end
+
+      // Keep every queued sector's age distinct
+      for (genvar other = 0; other < ENGINES; other++) begin : g_distinct
+        for (genvar other_slot = 0; other_slot < SLOTS; other_slot++) begin : g_slot
+          if (other * SLOTS + other_slot > engine * SLOTS + slot) begin : g_pair
+            always_comb begin
+              if (checking && occupied[engine][slot] && occupied[other][other_slot]) begin
+                age_distinct: assert (slot_age[engine][slot] != slot_age[other][other_slot]);
               end
             end
-            assert (5'(younger_pops[engine][slot])
-                               <= 5'd3 * 5'(3'd7 - 3'(3'(slot) - read_pointer[engine])) + 5'(skips[engine]));
-            for (int other = 0; other < ENGINES; other++) begin
-              for (int other_slot = 0; other_slot < SLOTS; other_slot++) begin
-                if (3'(3'(other_slot) - read_pointer[other]) < count[other]) begin
-                  if (other == engine) begin
-                    if (3'(3'(slot) - read_pointer[engine]) < 3'(3'(other_slot) - read_pointer[engine])) begin
-                      assert (age(slot_number[engine][slot]) > age(slot_number[engine][other_slot]));
-                    end
-                  end else begin
-                    assert (age(slot_number[other][other_slot]) != age(slot_number[engine][slot]));
-                    assert ((4'(3'(3'(other_slot) - read_pointer[other])) < older_left[engine][slot][other])
-                            == (age(slot_number[other][other_slot]) > age(slot_number[engine][slot])));
-                  end
-                end
+          end
+        end
+      end
+
+      // Compare with the sectors queued for each other engine
+      for (genvar other = 0; other < ENGINES; other++) begin : g_other
+        if (other != engine) begin : g_check
+          logic [3:0]               older;
+          logic [SEQUENCE_BITS-1:0] last_older_age;
+          logic [SEQUENCE_BITS-1:0] first_younger_age;
+
+          assign older = older_left[engine][slot][other];
+          assign last_older_age = slot_age[other][3'(read_pointer[other] + 3'(older) - 3'd1)];
+          assign first_younger_age = slot_age[other][3'(read_pointer[other] + 3'(older))];
+
+          always_comb begin
+            if (checking && occupied[engine][slot]) begin
+              older_count: assert (older <= count[other]);
+              if (older != '0) begin
+                older_head: assert (head_age[other] > slot_age[engine][slot]);
+                older_last: assert (last_older_age > slot_age[engine][slot]);
+              end
+              if (older < count[other]) begin
+                younger_first: assert (first_younger_age < slot_age[engine][slot]);
               end
             end
-            assert (sequence_valid[slot_number[engine][slot]]
-                                 == ($signed({1'b0, age(slot_number[engine][slot])}) + $signed({lead[7], lead})
-                                     >= $signed(9'(in_flight) + 9'sd1)));
           end
         end
       end
