@@ -175,9 +175,10 @@ R20 to R26 came from reading the first full pass, and R27 to R30 from the passes
        reading of the plan" in ``runs/`` shows, which also derives by hand that no legal stream reaches
        either guard. ``make formal`` checks both guards with SymbiYosys on ``pcse_top``, each engine reduced
        to its staging register and every engine, data and configuration behaviour left free. Mutants of both
-       guards fail as they should and a bounded check to 11 cycles after reset passes, but the k-induction
-       has not completed, so ``make formal`` fails and the guards are not proved unreachable (record
-       "Formal checks of the sequence guards"); open.
+       guards fail as they should, both covers are reached and a bounded check to step 29 passes, but the
+       induction step was still undecided at its 25-minute limit (with immediate assertions and the
+       queue's age order checked along each FIFO), so ``make formal`` fails and the guards are not proved
+       unreachable (record "Formal checks of the sequence guards"); open.
    * - R18
      - Two offset arrays of 30 bumps a rail put bumps of the two rails 35 um apart on a 50 um pitch, so the
        IR sources and strap sizing rested on sites that can't exist.
@@ -226,7 +227,8 @@ R20 to R26 came from reading the first full pass, and R27 to R30 from the passes
      - 15% slew and load margins at the top.
      - sign-off electrical check of the top
      - 244 pins over to 119 (top_pass7), 50 with a 30% margin (release 1.0), then 2 with the repeaters
-       kept in place (R31), worst 0.415 ns (top_pass9); open
+       kept in place (R31), worst 0.415 ns (top_pass9); closed with repeaters along the global route
+       (R32): none over, worst 0.277 ns (top_pass10)
    * - R24
      - The data-in and locator paths crossed 170 um of channel with no planned repeaters, and 28 of them
        crossed it two to four times, through repeaters left at the west pins after their logic moved to
@@ -271,7 +273,8 @@ R20 to R26 came from reading the first full pass, and R27 to R30 from the passes
      - sign-off of the ECO'd engine
      - closed for the engine: the build's ECO stage cleared the slew pin and sign-off passes
        (engine_pass9). The top's stage only reports, and a trial that cleared only the changed nets did not
-       converge (top_pass9); its two slew pins stay open (R23)
+       converge (top_pass9). The top's two slew pins were closed in the flow instead (R32), and its ECO
+       stage found nothing to mend (top_pass10)
    * - R29
      - The engine's timing views state no slew limit at its input pins, so sign-off does not judge the slew
        that the top drives into them; a trial top read up to 1.82 ns at ``u_engine1/scan_in[1]``.
@@ -297,6 +300,17 @@ R20 to R26 came from reading the first full pass, and R27 to R30 from the passes
        (``flow/top/channel_fence.tcl``). Repeaters that the global route's repair adds over an engine are
        still placed by the legalizer alone.
      - sign-off setup and slew of the top, flat timing
-     - closed for placement: setup from -52.8 to +39.9 ps, slew pins from 50 to 2 (top_pass9). The 2 left
-       are loads of such global-route repeaters, 146 um from them (R23)
-
+     - closed: setup from -52.8 to +39.9 ps, slew pins from 50 to 2 (top_pass9). The 2 left had another
+       cause (R32)
+   * - R32
+     - Two scan inputs of the top's own chains were buffered from the south margin straight to the channel
+       across ``u_engine2``. The global route went round the engine, up the spine's west edge on M2 and M3,
+       on up to 245 um, and its repair split the net on the Steiner tree, so both loads kept 0.415 and
+       0.350 ns of slew.
+     - serious
+     - A step after the global route's repair puts a repeater every 100 um along the route of each net
+       whose load is within 10% of its slew limit, on free sites off the macros
+       (``flow/top/route_slew.tcl``).
+     - sign-off electrical check of the top
+     - closed: three repeaters on the spine's west edge, no pin over the limit, worst 0.277 ns
+       (top_pass10)

@@ -9,11 +9,11 @@ testbench's workload run measures at 3088.5 MB/s on the RTL (top_pass7, sign-off
 packets and flow control are given in the interface specification. These notes give what you need to place,
 clock, reset, test and power it.
 
-The block is not signed off. Its release 1.0 (commit 90d6ec5) was built from a clean checkout by
-``make signoff`` (``runs/release_1.0.rst``); its figures are named "release" below. A later build (engine
-pass 9 and top pass 9, commit 2f0938b) signed off the engine, met timing at the top and in flat timing, and
-left the items at the end; its figures are in ``runs/top_pass.rst``, and its engine views state a 320 ps
-slew limit on every engine input. Figures that name
+Both levels are signed off. The build of commit e082fed (engine pass 9 and top pass 10, ``make
+signoff``) gave SIGNOFF PASS on the engine and, once the stale pending row had gone, on the top, and met
+timing in flat timing; its figures are in ``runs/top_pass.rst``, and its engine views state a 320 ps slew
+limit on every engine input. Release 1.0 (commit 90d6ec5) was the last release built from a clean checkout
+by ``make signoff`` (``runs/release_1.0.rst``); its figures are named "release" below. Figures that name
 top_pass7 or engine_pass5 come from the passes before the release and have not been measured again on it;
 the release record gives the release's own figures for timing, clocks, power and drop. Every measured
 figure below names the run that made it, as the run table in ``runs/`` lists them. A figure without a run
@@ -624,8 +624,8 @@ it with its timing views, and it loads every layout and abstract in KLayout. No 
 Open items
 ----------
 
-The slew item stands in the sign-off pending list (``signoff/pending``) with its figure, and the run records
-in ``runs/`` give each item's cause. The last column says what it means for you until it is closed.
+No sign-off item is pending. The run records in ``runs/`` give each item's cause. The last column says
+what it means for you until it is closed.
 
 .. list-table::
    :header-rows: 1
@@ -634,13 +634,8 @@ in ``runs/`` give each item's cause. The last column says what it means for you 
    * - item
      - figure
      - effect on integration
-   * - top slew
-     - pass 9 (build rebuild_2f0938b): two pins over the 0.32 ns limit in every mode and corner,
-       ``wire6391/A`` at 0.415 ns and ``wire6400/A`` at 0.350 ns, at the end of 210 um wires from repeaters
-       that the global route's legalization put in the south margin; release 1.0 had 50
-     - none on the interface; both nets are inside the top
    * - sequence guards
      - no run or proof reaches the 128-number guards of the locator queue and the dispatcher; the formal
-       checks (``make formal``) pass their mutants and a short bounded check, and their k-induction has not
-       completed
+       checks (``make formal``) pass their mutants, their covers and a bounded check to step 29, and their
+       induction step was still undecided at its 25-minute limit
      - the bound derived by hand in the specification stands unproved

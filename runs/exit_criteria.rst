@@ -1,10 +1,12 @@
 Exit criteria
 =============
 
-The four exit criteria of the block stand as follows on the build of commit 2f0938b (engine pass 9 and
-top pass 9, ``make signoff`` in a build whose flow stages all date from commit f1dc09f). Release 1.0 (commit
-90d6ec5, ``runs/release_1.0.rst``) is the last release. The engine's rows in ``runs/signoff.csv`` are
-release 1.0's, and the top's come from a recorded sign-off run of top pass 9. Each open sign-off item has its row in ``signoff/pending``.
+The four exit criteria of the block stand as follows on the build of commit e082fed (engine pass 9 and
+top pass 10, ``make signoff`` in a build whose engine stages and top stages up to the tree date from commit
+f1dc09f, with the top run again from its global route). Release 1.0 (commit 90d6ec5,
+``runs/release_1.0.rst``) is the last release. Both levels' rows in ``runs/signoff.csv`` come from this
+build, the top's from its recorded sign-off run after the stale pending row went. No sign-off item is
+pending.
 
 .. list-table::
    :header-rows: 1
@@ -14,11 +16,10 @@ release 1.0's, and the top's come from a recorded sign-off run of top pass 9. Ea
      - State
      - Evidence
    * - 1. Both levels pass sign-off in ``func``, ``shift`` and ``capture``, with hold met at both corners
-     - not met
-     - The engine reads SIGNOFF PASS. The top meets setup (+39.9 ps) and hold (+11.1 ps) in every mode at
-       both corners, with routing and DRC clean, and reads SIGNOFF OPEN on two slew pins (worst 0.415 ns)
-       in its recorded run. Flat timing passes
-       (+49.7 ps, +11.1 ps), and so does the clock tree script in every mode at both corners (68.0 ps of
+     - met
+     - The engine reads SIGNOFF PASS, and so does the top in its recorded run, with setup +47.3 ps, hold
+       +11.3 ps and no pin over the slew limit in every mode at both corners. Flat timing passes
+       (+49.7 ps, +11.2 ps), and so does the clock tree script in every mode at both corners (67.4 ps of
        skew in ``func`` at the slow corner).
    * - 2. The IR maps show the functional and shift loads within 3% with the stagger in place
      - met

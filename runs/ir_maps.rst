@@ -106,7 +106,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 27.19
      - 4 x 0.275 mW, access rate 4.55% to 5.41%
      - no, kit Liberty
-     - rebuild_2f0938b
+     - rebuild_e082fed
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_engine
      - functional workload
@@ -119,7 +119,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 27.19
      - 4 x 0.275 mW, access rate 4.55% to 5.41%
      - no, kit Liberty
-     - rebuild_2f0938b
+     - rebuild_e082fed
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_top
      - functional workload
@@ -129,10 +129,10 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 1.233
      - 2.0
      - within
-     - 120.68
+     - 120.69
      - 3 x 0.143 mW, access rate 0.46%
      - no, kit Liberty
-     - rebuild_2f0938b
+     - rebuild_e082fed
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_top
      - functional workload
@@ -142,10 +142,10 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 1.312
      - 2.0
      - within
-     - 120.68
+     - 120.69
      - 3 x 0.143 mW, access rate 0.46%
      - no, kit Liberty
-     - rebuild_2f0938b
+     - rebuild_e082fed
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_engine
      - staggered shift
@@ -158,7 +158,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 37.14
      - 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_2f0938b
+     - rebuild_e082fed
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_engine
      - staggered shift
@@ -171,7 +171,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 37.14
      - 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_2f0938b
+     - rebuild_e082fed
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -184,7 +184,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 73.71
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_2f0938b (engines rebuild_2f0938b)
+     - rebuild_e082fed (engines rebuild_e082fed)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -197,7 +197,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 73.71
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_2f0938b (engines rebuild_2f0938b)
+     - rebuild_e082fed (engines rebuild_e082fed)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -210,7 +210,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.35
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_2f0938b (engines rebuild_2f0938b)
+     - rebuild_e082fed (engines rebuild_e082fed)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -223,7 +223,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.35
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_2f0938b (engines rebuild_2f0938b)
+     - rebuild_e082fed (engines rebuild_e082fed)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -236,7 +236,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.35
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_2f0938b (engines rebuild_2f0938b)
+     - rebuild_e082fed (engines rebuild_e082fed)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -249,7 +249,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.35
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_2f0938b (engines rebuild_2f0938b)
+     - rebuild_e082fed (engines rebuild_e082fed)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -262,7 +262,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.35
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_2f0938b (engines rebuild_2f0938b)
+     - rebuild_e082fed (engines rebuild_e082fed)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -275,7 +275,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.35
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_2f0938b (engines rebuild_2f0938b)
+     - rebuild_e082fed (engines rebuild_e082fed)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
 
 .. ir-maps table end

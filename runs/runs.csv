@@ -34,4 +34,5 @@ top_release,pcse_top,signoff,-52.8,-128.3,7.1,0,0,3131,21211,,release 1.0 (90d6e
 engine_pass9,pcse_engine,signoff,17.2,0.0,11.2,0,0,5159,34589,45.9,build at f1dc09f: release 1.0's routed engine and the ECO stage (one slew buffer and 74 hold buffers; every signal net routed again); views state the 320 ps input slew limit; every check passes (electrical failed only on its stale pending row)
 engine_r25,pcse_engine,grt,20.4,0.0,15.0,0,,,,,trial: pass 9 placed at a target density of 0.50 against 0.60; tree mean arrival +1.9 ps and spread +3.0 ps; global route wire +8.3%; placement kept at 0.60
 top_t9,pcse_top,grt,57.6,0.0,,0,,,,,trial on release engine views with the input slew limit: repeaters kept inside the fence; 100 um wire limit; 60 ps setup margin; before the fence fix -18.1 ps after the tree
-top_pass9,pcse_top,signoff,39.9,0.0,11.1,0,0,3187,21904,,build at f1dc09f on engine pass 9 views: repeaters kept inside the fence; 100 um wire limit; 60 ps setup margin; M8 and M9 pairs every 7.2 um; open: 2 pins over slew (worst wire6391/A 0.415 ns); SIGNOFF OPEN in its recorded run; flat timing, clock tree and shift IR pass
+top_pass9,pcse_top,signoff,39.9,0.0,11.1,0,0,3187,21904,,build at f1dc09f on engine pass 9 views: repeaters kept inside the fence; 100 um wire limit; 60 ps setup margin; M8 and M9 pairs every 7.2 um; open: 2 pins over slew (worst wire6391/A 0.415 ns); SIGNOFF OPEN in its recorded run; flat timing; clock tree and shift IR pass
+top_pass10,pcse_top,signoff,47.3,0.0,11.3,0,0,3188,21907,,build at e082fed from pass 9's tree: repeaters every 100 um along the global route for loads within 10% of the slew limit (3 added); no pin over slew (worst 0.277 ns); SIGNOFF PASS in its recorded run after the stale pending row went; flat timing; clock tree and shift IR pass

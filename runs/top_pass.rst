@@ -546,3 +546,83 @@ clearing the wires of only the changed nets does not serve the top, and the whol
 engine's ECO would take most of the top's 1 h 50 min detailed route. The better fix is in the flow: the
 global route's repair should not leave a repeater where the legalizer cannot keep it near its nets. The two
 pins stay open.
+
+Pass 10: repeaters along the global route
+-----------------------------------------
+
+Reading pass 9's global route put the cause of the two slew pins earlier than the record above says. The
+global route's legalization moved no repeater more than 17.2 um. Both nets are scan inputs of the top's own
+chains (``scan_in[46]`` and ``scan_in[41]``), whose pins stand at the southwest corner and whose first
+flops stand in the spine, above and below the channel. The placement's repair had buffered them along the
+south margin and then, past the fence script, from the margin straight to the channel at x = 114 and
+130 um, across ``u_engine2``. The global route took each such net around the engine instead, east along
+the margin, up the spine's west edge on M3 and back west along the channel. The net to
+``wire6391`` ran 245 um along its guides against 146 um between its pins, and read 546 ps at global route.
+The global route's repair did split the net, but on its Steiner tree, so the new repeater
+(``wire11046``) stood at the margin's end of the detour.
+
+Pass 10 adds a step after the stock repair of the global route (``flow/top/route_slew.tcl``). It reads the
+slew report, and each load pin within 10% of its limit gets a BUFx16f every 100 um of its net's route.
+The route is the path through the net's guides, and each repeater stands on the nearest point of that path
+that is off the engines and SRAMs. The repeaters are legalized and their nets routed again, and the step
+repeats until no pin is left. On pass 9's global route (every earlier stage unchanged):
+
+.. code-block:: text
+
+   route_slew: round 1, 2 load pins within 10% of their slew limit
+   route_slew: wire6391/A at 546 ps (limit 320) on a 245 um route of net11038: 2 repeaters at (162.7, 89.8) (162.7, 7.7)
+   route_slew: wire6400/A at 342 ps (limit 320) on a 194 um route of net11039: 1 repeaters at (162.2, 66.4)
+   route_slew: round 2, 0 load pins within 10% of their slew limit
+
+The legalizer moved the three repeaters at most 1.6 um, and the two pins then read 82 and 88 ps in the
+global route's estimate. ``insert_buffer -location`` stops with signal 8 in the legalizer when called from
+this step, so the step makes each repeater in the database and legalizes them together.
+
+Pass 10 results
+---------------
+
+``SIGNOFF_RECORD=1 make signoff`` at commit e082fed (run name rebuild_e082fed, 8 threads) kept every
+engine stage and the top's stages to the tree, and ran the top again from its global route. The step
+added the same three repeaters as on pass 9's global route. The detailed route reached 0 violations in
+90 minutes, and the ECO stage found no pin within 5% of the slew limit and no hold slack under 3 ps.
+
+The top's sign-off passed every check and failed only on its pending row for the two slew pins, under
+which nothing failed any more. With the row removed (commit ba19970), ``signoff run
+signoff/pcse_top.toml -j 8 --record`` on the same build gave ``SIGNOFF PASS pcse_top: 30 passed``, and
+wrote the top's rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pass 9
+     - pass 10
+   * - verdict
+     - OPEN: electrical
+     - PASS
+   * - setup, hold (worst mode and corner)
+     - +39.9 ps, +11.1 ps
+     - +47.3 ps, +11.3 ps
+   * - pins over the slew limit
+     - 2, worst 0.415 ns
+     - 0, worst 0.277 ns (``wire6582/A``)
+   * - functional drop, VDD and VSS
+     - 1.233%, 1.312%
+     - 1.233%, 1.312%
+   * - shift drop, worst group and rail
+     - 1.871% (group 0, VSS)
+     - 1.871% (group 0, VSS)
+   * - flat timing, setup and hold
+     - +49.7 ps, +11.1 ps
+     - +49.7 ps, +11.2 ps
+   * - clock tree, ``func`` at the slow corner
+     - 516.6 ps insertion, 68.0 ps skew
+     - 516.3 ps insertion, 67.4 ps skew
+   * - wire length, cells
+     - 354,975 um, 21,904
+     - 355,002 um, 21,907
+
+The engine's sign-off in the same build passed (28 checks, with its figures recorded), and the scan shift simulation, targets,
+four-state run, clock tree script in every mode at both corners, shift IR map, hand-off views and their
+check all passed. The worst setup path is now the output path to ``dout_data[42]``, and the worst hold path
+lies inside the locator table's scan chain, at the fast corner.

@@ -10,40 +10,42 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed top](runs/img/pcse_top_final.png)
 
-The picture is the routed top of pass 9, drawn on M6 and M7: the four engines, the queue SRAMs in the
+The picture is the routed top of pass 10, drawn on M6 and M7: the four engines, the queue SRAMs in the
 spine, the signal runs through the channel and the spine's logic lane, and the clock trunks along the south
 margin. The routed engine is in `runs/img/pcse_engine_final.png`.
 
 ## Status
 
-**The block is not signed off.** The engine is: `pcse_engine` gives SIGNOFF PASS (29 checks). The top
-`pcse_top` gives SIGNOFF OPEN, with 29 checks passed and only two slew pins open. Both come from one build
-of `SIGNOFF_CORES=8 make signoff` at commit 2f0938b (run name rebuild_2f0938b, engine_pass9 and top_pass9
-in `runs/runs.csv`), in which every flow stage had been built at commit f1dc09f, whose flow it equals:
+**Both levels are signed off.** `pcse_engine` and `pcse_top` each give SIGNOFF PASS in `func`, `shift` and
+`capture` at both corners. The figures come from one build of `SIGNOFF_RECORD=1 make signoff` at commit
+e082fed (run name rebuild_e082fed, engine_pass9 and top_pass10 in `runs/runs.csv`), in which the engine's
+stages and the top's stages up to the tree had been built at commit f1dc09f, whose flow they equal, and
+the top ran again from its global route:
 
-- `pcse_engine`: every check passes in `func`, `shift` and `capture` at both corners, after the ECO stage
-  (one slew buffer, 74 hold buffers) on release 1.0's routed engine (`runs/engine_pass.rst`, pass 9).
-- `pcse_top`: setup, hold, routing, DRC, LVS, drop, clocks and the engine's verdict pass. Two pins read over
-  the 0.32 ns slew limit (`wire6391/A` 0.415 ns, `wire6400/A` 0.350 ns), at the end of 210 um wires from
-  repeaters that the global route's repair added and its legalization put in the south margin.
-  In that run `record` failed because setup and wire length had moved beyond their tolerance from
-  release 1.0's figures of record. A second sign-off run of the same top with `--record` (started at commit ab0b399)
-  gave SIGNOFF OPEN on electrical alone and wrote the top's rows of `runs/signoff.csv`, which are now the
-  figures of record (`runs/top_pass.rst`, pass 9).
+- `pcse_engine`: SIGNOFF PASS (28 checks passed, and its figures recorded) on engine pass 9's layout.
+- `pcse_top`: every check passed in that build, and the run failed only because its pending row for the
+  two slew pins of pass 9 had nothing left under it. With the row removed (commit ba19970), `signoff run
+  signoff/pcse_top.toml -j 8 --record` on the same build gave SIGNOFF PASS (30 checks passed) and wrote the
+  top's rows of `runs/signoff.csv`.
 - The project's own checks all pass on that build: flat timing, the clock tree in every mode at both
   corners, the shift IR map, targets, the scan shift simulation, the four-state simulation, and the
   hand-off views with their check.
 
-The main fix of pass 9: the fence script had sent about 500 repeaters of the channel runs to the spine at
-each legalization, 30 to 117 um from where `repair_design` put them. They now stay in the fence. The
-engine's views state the kit's 320 ps slew limit on every input, and the top's M8 and M9 pairs come every
-7.2 um. Release 1.0 (commit 90d6ec5, `runs/release_1.0.rst`) is the last release; it read top setup
--52.8 ps, 50 slew pins and one M6 short.
+The fix of pass 10: the top's scan inputs run from the southwest corner to chain heads in the spine, and
+two of them were buffered across `u_engine2`, which the global route went round by up to 245 um of M2
+and M3. A step after the global route's repair now puts repeaters every 100 um along such a net's route,
+on free sites off the engines (`flow/top/route_slew.tcl`, `runs/top_pass.rst`, pass 10). Release 1.0
+(commit 90d6ec5, `runs/release_1.0.rst`) is the last release; it read top setup -52.8 ps, 50 slew pins and
+one M6 short.
+
+A rebuild of commit e082fed from a fresh clone (`make signoff` in an empty build folder) made an
+engine whose routed database and views equal those of the build above byte for byte; its top had not
+finished at this commit.
 
 `make ci` from a fresh clone of commit 8d8e60a, with an empty `HOME`, gave 12 passed, 0 failed in 15.0
-minutes, beside a 6-thread routing trial (`.ci/run`). `make formal` is not part of CI.
+minutes (`.ci/run`). `make formal` is not part of CI.
 
-Every figure below is from the build of commit 2f0938b (its `make signoff` run), unless its row names
+Every figure below is from the build of commit e082fed (its `make signoff` run), unless its row names
 another run.
 
 | target | specification | measured | run |
@@ -55,15 +57,15 @@ another run.
 | coverage, lines and branches | at least 90% | top 99.7% and 99.7%, engine 100% and 98.7% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | all killed at both levels | sign-off mutants, `runs/mutants.rst` |
 | engine setup and hold, every mode, both corners | met | +17.2 ps and +11.2 ps | engine sign-off |
-| top setup and hold, every mode, both corners | met | +39.9 ps and +11.1 ps | top sign-off |
-| flat timing, both levels' final netlists | met | setup +49.7 ps, hold +11.1 ps in every mode at both corners | flat timing script |
-| insertion delay from the corner pin | at most 595 ps | 516.6 ps in `func`, 515.2 ps in `capture`, 501.1 to 511.4 ps in `shift` at the slow corner | clock tree script |
-| skew across the hierarchy | at most 100 ps | 68.0 ps in `func`, 68.2 ps in `capture`, 54.3 to 62.7 ps in `shift` at the slow corner; 74.5 ps in `func` at the fast corner | clock tree script |
-| port register skew | 45.5 ps | engine 36.7 ps, top 21.1 ps | sign-off clocks |
+| top setup and hold, every mode, both corners | met | +47.3 ps and +11.3 ps | top sign-off |
+| flat timing, both levels' final netlists | met | setup +49.7 ps, hold +11.2 ps in every mode at both corners | flat timing script |
+| insertion delay from the corner pin | at most 595 ps | 516.3 ps in `func`, 515.1 ps in `capture`, 501.1 to 511.3 ps in `shift` at the slow corner | clock tree script |
+| skew across the hierarchy | at most 100 ps | 67.4 ps in `func`, 67.8 ps in `capture`, 54.3 to 62.3 ps in `shift` at the slow corner; 74.3 ps in `func` at the fast corner | clock tree script |
+| port register skew | 45.5 ps | engine 36.7 ps, top 21.3 ps | sign-off clocks |
 | engine static IR drop, functional | 0.4% of the 3% | VDD 0.255%, VSS 0.257% | sign-off ir |
 | top static IR drop, functional | 2.0% of the 3% | VDD 1.233%, VSS 1.312% | sign-off ir |
 | shift IR drop with the stagger | 0.4% an engine, 2.0% the top | engine 0.196%; top 1.871% (group 0, VSS), VDD at most 1.571% | shift IR script |
-| slew | kit limits | engine none over; top 2 pins over at every corner, worst 0.415 ns (miss) | sign-off electrical |
+| slew | kit limits | none over at either level; top worst 0.277 ns (`wire6582/A`) | sign-off electrical |
 | supply nets in one piece | every supply pin | both levels | sign-off grid |
 | DRC, LVS, routing, antennas, equivalence | clean | clean at both levels (the kit has no antenna rules) | sign-off |
 | SLVT share | at most 32% | engine 1.3%, top 3.3%, block 1.6% | target checks |
@@ -79,20 +81,19 @@ Closed: the specification, the interface specification, the integration notes an
 the synthesized and final netlists of both levels, coverage and mutants at both levels, the four-state
 reset simulation, the constraints of both levels in all three modes, the scan chains and the scan shift
 simulation, the supply grids in one piece with both levels' functional and shift drop within their shares,
-the clock tree's insertion delay and skew across the hierarchy in every mode at both corners, setup and
-hold at both levels and in flat timing in every mode at both corners, the top's routing and DRC, the port
-register skew, the outline goals, the hand-off views of both final layouts, the captioned IR maps, the
-engine's sign-off, and release 1.0 from a clean checkout.
+the clock tree's insertion delay and skew across the hierarchy in every mode at both corners, setup, hold
+and slew at both levels and setup and hold in flat timing in every mode at both corners, the top's routing
+and DRC, the port register skew, the outline goals, the hand-off views of both final layouts, the
+captioned IR maps, sign-off of both levels, and release 1.0 from a clean checkout.
 
 Open:
-- Two slew pins at the top (`signoff/pending`). The fence script's fix keeps the repeaters that
-  placement's repair adds; those that the global route's repair adds over an engine are still placed by
-  the legalizer alone, which is where these two came from. A trial ECO that buffered them halfway along
-  their routes, clearing only the nets around the new buffers, did not converge in detailed routing and
-  was stopped (`runs/top_pass.rst`); it is not in the flow.
 - The 128-number guards of the locator queue and the dispatcher: no bench run reaches them, and `make
-  formal` (SymbiYosys) passes its mutants and a short bounded check but its k-induction has not completed,
-  so it fails (`runs/formal_guards.rst`).
+  formal` (SymbiYosys) passes its mutants, its covers and a bounded check to step 29, but its induction
+  step was still undecided at its 25-minute limit, so it fails (`runs/formal_guards.rst`).
+- The top's detailed route took 90 minutes at 8 threads in pass 10 and stayed between 59 and 135
+  violations for about a dozen iterations. In pass 9 nearly all such violations lay between the west
+  edge's pin nets and the VSS via stacks of the M5 strap at x = 0.3 um. Moving that strap is a floorplan
+  change that has not been tried.
 
 ## Tools
 
