@@ -36,3 +36,4 @@ engine_r25,pcse_engine,grt,20.4,0.0,15.0,0,,,,,trial: pass 9 placed at a target 
 top_t9,pcse_top,grt,57.6,0.0,,0,,,,,trial on release engine views with the input slew limit: repeaters kept inside the fence; 100 um wire limit; 60 ps setup margin; before the fence fix -18.1 ps after the tree
 top_pass9,pcse_top,signoff,39.9,0.0,11.1,0,0,3187,21904,,build at f1dc09f on engine pass 9 views: repeaters kept inside the fence; 100 um wire limit; 60 ps setup margin; M8 and M9 pairs every 7.2 um; open: 2 pins over slew (worst wire6391/A 0.415 ns); SIGNOFF OPEN in its recorded run; flat timing; clock tree and shift IR pass
 top_pass10,pcse_top,signoff,47.3,0.0,11.3,0,0,3188,21907,,build at e082fed from pass 9's tree: repeaters every 100 um along the global route for loads within 10% of the slew limit (3 added); no pin over slew (worst 0.277 ns); SIGNOFF PASS in its recorded run after the stale pending row went; flat timing; clock tree and shift IR pass
+clean_e082fed,pcse_top,signoff,47.3,0.0,11.3,0,0,3188,21907,,rebuild of e082fed from a fresh clone at 8 threads: both levels' GDS equal the rebuild_e082fed build (strmcmp); every make signoff step passed but the top's sign-off on the stale pending row; SIGNOFF PASS in a sign-off run of 29b1680 on its results

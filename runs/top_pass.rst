@@ -626,3 +626,10 @@ The engine's sign-off in the same build passed (28 checks, with its figures reco
 four-state run, clock tree script in every mode at both corners, shift IR map, hand-off views and their
 check all passed. The worst setup path is now the output path to ``dout_data[42]``, and the worst hold path
 lies inside the locator table's scan chain, at the fast corner.
+
+A rebuild of commit e082fed from a fresh clone, in an empty build folder at 8 threads, made the same
+engine and top. Their ODB, DEF and netlist files equal the build above byte for byte, the SPEF files
+differ only in their date line, and ``strmcmp`` finds no difference between the GDS files of either level.
+Every step of its ``make signoff`` passed but the top's sign-off, which failed on the same stale pending row
+alone. ``signoff run signoff/pcse_top.toml -j 8`` from a checkout of commit 29b1680 on that rebuild's
+results gave ``SIGNOFF PASS pcse_top: 30 passed``.

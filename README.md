@@ -38,11 +38,13 @@ on free sites off the engines (`flow/top/route_slew.tcl`, `runs/top_pass.rst`, p
 (commit 90d6ec5, `runs/release_1.0.rst`) is the last release; it read top setup -52.8 ps, 50 slew pins and
 one M6 short.
 
-A rebuild of commit e082fed from a fresh clone (`make signoff` in an empty build folder) made an
-engine whose routed database and views equal those of the build above byte for byte; its top had not
-finished at this commit.
+A rebuild of commit e082fed from a fresh clone (`make signoff` in an empty build folder, 8 threads,
+rebuild_e082fed in that clone) made the same layouts: `strmcmp` finds no difference between either
+level's GDS and the build above, whose databases, DEF and netlists equal it byte for byte. Every step of
+that rebuild passed but the top's sign-off, which failed only on the same stale pending row. A sign-off
+run of commit 29b1680 on the clean rebuild's results gave `SIGNOFF PASS pcse_top: 30 passed`.
 
-`make ci` from a fresh clone of commit 8d8e60a, with an empty `HOME`, gave 12 passed, 0 failed in 15.0
+`make ci` from a fresh clone of commit 29b1680, with an empty `HOME`, gave 12 passed, 0 failed in 15.4
 minutes (`.ci/run`). `make formal` is not part of CI.
 
 Every figure below is from the build of commit e082fed (its `make signoff` run), unless its row names
