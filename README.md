@@ -86,7 +86,8 @@ simulation, the supply grids in one piece with both levels' functional and shift
 the clock tree's insertion delay and skew across the hierarchy in every mode at both corners, setup, hold
 and slew at both levels and setup and hold in flat timing in every mode at both corners, the top's routing
 and DRC, the port register skew, the outline goals, the hand-off views of both final layouts, the
-captioned IR maps, sign-off of both levels, and release 1.0 from a clean checkout.
+captioned IR maps, sign-off of both levels, release 1.0 from a clean checkout, and a clean rebuild of
+commit e082fed that made the signed-off layouts again.
 
 Open:
 - The 128-number guards of the locator queue and the dispatcher: no bench run reaches them, and `make
