@@ -253,6 +253,11 @@ Runs
      - smtbmc yices, k = 1
      - undecided, stopped by the limit in the induction step (base case passed)
      - 25 min (limit)
+   * - ``proof``, longer limit
+     - k-induction with the new set, outside ``make formal`` (a copy of ``guards.sby`` with a 9,000 s limit)
+     - smtbmc yices and smtbmc z3, k = 1, side by side
+     - undecided in both: base case passed, induction step still in the solver, then stopped
+     - stopped after 2 h 1 min
    * - ``bounded``
      - both guards from power-up, bounded only
      - smtbmc yices, 30 steps

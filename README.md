@@ -92,7 +92,8 @@ commit e082fed that made the signed-off layouts again.
 Open:
 - The 128-number guards of the locator queue and the dispatcher: no bench run reaches them, and `make
   formal` (SymbiYosys) passes its mutants, its covers and a bounded check to step 29, but its induction
-  step was still undecided at its 25-minute limit, so it fails (`runs/formal_guards.rst`).
+  step was still undecided at its 25-minute limit (and after 2 hours with Yices and with Z3 in a longer
+  run), so it fails (`runs/formal_guards.rst`).
 - The top's detailed route took 90 minutes at 8 threads in pass 10 and stayed between 59 and 135
   violations for about a dozen iterations. In pass 9 nearly all such violations lay between the west
   edge's pin nets and the VSS via stacks of the M5 strap at x = 0.3 um. Moving that strap is a floorplan
