@@ -401,9 +401,13 @@ threads (``strmcmp`` finds no GDS difference). The streamed top's database equal
 sign-off and check results therefore hold for this layout, and the release run at 8 threads is expected to
 repeat it.
 
-Not yet done
-------------
+Release run
+-----------
 
-``make signoff-eco`` has not yet run from a fresh clone with ``build/`` empty. That run makes release 1.2:
-its figures, the hand-off views of the ECO engine and top, and this record's table of steps and times
-come from it. Until then the figures above are the trial's, on the working build of e082fed.
+Release 1.2 is made by one ``SIGNOFF_CORES=8 make signoff-eco`` from a fresh clone of the commit that adds
+this section, with ``build/`` empty (a link to an empty folder under ``/var/cache``) and without
+``SIGNOFF_RECORD``, so that both ECO sign-offs compare their figures with the trial's rows in
+``runs/signoff.csv``. Its run name is eco_threshold_ followed by that commit. This commit changes this
+record only; its design, constraints, flow, patch and ECO scripts are those of the trial above.
+
+Until that run ends, the figures above are the trial's, on the working build of e082fed.
