@@ -46,6 +46,8 @@ module guard_invariants
   logic [ENGINES-1:0][3:0]   quiet;
   logic [3:0]                since_choice;
   logic [3:0]                settled;
+  logic signed [7:0]         gap;
+  logic [ENGINES-1:0][3:0]   arrived_in;
 
   // Derived values
   logic signed [7:0]         lead;
@@ -59,8 +61,13 @@ module guard_invariants
   logic [ENGINES-1:0][ENGINES-1:0][3:0] head_older_left;
   logic [NUMBERS-1:0]        queued_numbers;
   logic [ENGINES-1:0][SLOTS-1:0] arrived;
-  logic [5:0]                arrived_count;
+  logic [ENGINES-1:0]        completes;
+  logic [5:0]                arrived_total;
+  logic                      table_write;
   number_t                   read_sequence;
+  number_t                   serve_age;
+  logic                      serve_written;
+  logic [ENGINES-1:0]        head_written;
 
   assign top_reset_n = pcse_formal.u_top.top_rst_n;
   assign checking = pcse_formal.checking;
@@ -77,6 +84,7 @@ module guard_invariants
   assign head_arrived = pcse_formal.u_top.u_dispatch.head_arrived;
   assign loc_ready_seen = pcse_formal.u_top.u_dispatch.loc_ready_seen;
   assign loc_valid = pcse_formal.u_top.engine_loc_valid;
+  assign table_write = pcse_formal.u_top.u_locq.table_write;
   assign in_flight = 2'(pcse_formal.u_top.u_intake.in_locator) + 2'(pcse_formal.u_top.u_intake.write_valid)
                      + 2'(pcse_formal.u_top.u_locq.table_write);
 
@@ -100,6 +108,8 @@ module guard_invariants
   assign queued = 6'(count[0]) + 6'(count[1]) + 6'(count[2]) + 6'(count[3]);
   assign lead = $signed({1'b0, committed}) - $signed({2'b0, queued});
   assign serving = state == 3'd1 || state == 3'd2;
+  assign serve_age = number_t'(data_sequence - read_sequence);
+  assign serve_written = $signed({2'b0, serve_age}) + $signed({gap[7], gap}) >= 9'sd1;
 
   // Read the FIFOs. Keep every cast of a loop variable out of select indices, because
   // yosys-slang elaborates such a select to an unknown value that the solver leaves free.
@@ -112,15 +122,21 @@ module guard_invariants
     assign head_number[engine] = slot_number[engine][read_pointer[engine]];
     assign head_age[engine] = slot_age[engine][read_pointer[engine]];
     assign head_older_left[engine] = older_left[engine][read_pointer[engine]];
+    assign head_written[engine] = $signed({2'b0, head_age[engine]}) + $signed({gap[7], gap}) >= 9'sd1;
+
+    logic [SLOTS-1:0] completed;
+
+    assign completes[engine] = table_write && completed != '0;
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      assign completed[slot] = occupied[engine][slot]
+                               && $signed({2'b0, slot_age[engine][slot]}) + $signed({gap[7], gap}) == 9'sd0;
       assign slot_number[engine][slot] = pcse_formal.u_top.u_dispatch.fifo_memory[engine][slot];
       assign slot_age[engine][slot] = number_t'(data_sequence - slot_number[engine][slot]);
       assign position[engine][slot] = 3'(3'(slot) - read_pointer[engine]);
       assign occupied[engine][slot] = 4'(position[engine][slot]) < count[engine];
       assign arrived[engine][slot] = occupied[engine][slot]
-                                     && $signed({2'b0, slot_age[engine][slot]}) + $signed({lead[7], lead})
-                                        >= $signed(9'(in_flight) + 9'sd1);
+                                     && $signed({2'b0, slot_age[engine][slot]}) + $signed({gap[7], gap}) >= 9'sd1;
     end
   end
 
@@ -136,15 +152,7 @@ module guard_invariants
     end
   end
 
-  // Count the queued sectors whose locator has arrived
-  always_comb begin
-    arrived_count = '0;
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        arrived_count = arrived_count + 6'(arrived[engine][slot]);
-      end
-    end
-  end
+  assign arrived_total = 6'(arrived_in[0]) + 6'(arrived_in[1]) + 6'(arrived_in[2]) + 6'(arrived_in[3]);
 
   // Count, for each queued sector, the later sectors already delivered and the
   // earlier sectors still queued in each other FIFO
@@ -183,6 +191,17 @@ module guard_invariants
       end
     end
 
+    // Count the engine's queued sectors whose locator has arrived. They are the oldest of the FIFO, so
+    // the count marks where arrived sectors end, and no sum over slots is needed.
+    always_ff @(posedge clk) begin
+      if (!top_reset_n) begin
+        arrived_in[engine] <= '0;
+      end else begin
+        arrived_in[engine] <= arrived_in[engine] - 4'(pop[engine]) + 4'(completes[engine])
+                              + 4'(push[engine] && $signed({gap[7], gap}) + $signed(9'(table_write)) >= 9'sd1);
+      end
+    end
+
     // Count cycles since the engine last saw a locator beat
     always_ff @(posedge clk) begin
       if (!top_reset_n) begin
@@ -192,6 +211,16 @@ module guard_invariants
       end else if (quiet[engine] != 4'd15) begin
         quiet[engine] <= quiet[engine] + 1'b1;
       end
+    end
+  end
+
+  // Count table writes less sectors dispatched, which is the lead less the locators in flight. It steps by
+  // one event at a time, where the lead itself is a difference of five counters.
+  always_ff @(posedge clk) begin
+    if (!top_reset_n) begin
+      gap <= '0;
+    end else begin
+      gap <= gap + 8'(table_write) - 8'(pcse_formal.u_top.u_dispatch.sector_start);
     end
   end
 
@@ -231,13 +260,19 @@ module guard_invariants
                               || pcse_formal.u_top.u_intake.recent_start);
       stream_lead: assert (number_t'(next_sequence - data_sequence) == number_t'(lead));
       lead_range: assert (lead >= -8'sd32 && lead <= 8'sd64);
-      pending_count: assert ($signed({1'b0, committed}) == $signed(9'(in_flight)) + $signed(9'(arrived_count))
-                             + (lead > $signed(8'(in_flight)) ? $signed({lead[7], lead}) - $signed(9'(in_flight)) : 9'sd0));
+      gap_value: assert ($signed({gap[7], gap}) == $signed({lead[7], lead}) - $signed(9'(in_flight)));
+      pending_count: assert ($signed({1'b0, committed}) == $signed(9'(in_flight)) + $signed(9'(arrived_total))
+                             + (gap > 8'sd0 ? $signed({gap[7], gap}) : 9'sd0));
+      if (table_write && gap < 8'sd0) begin
+        write_done: assert (completes != '0 && (completes & (completes - 1'b1)) == '0);
+      end
       write_alone: assert (!pcse_formal.u_top.u_intake.write_valid || !pcse_formal.u_top.u_intake.in_locator);
       write_number: assert (!(pcse_formal.u_top.u_intake.write_valid || pcse_formal.u_top.u_intake.in_locator)
                             || pcse_formal.u_top.u_intake.write_sequence == number_t'(next_sequence - 1'b1));
       table_number: assert (!pcse_formal.u_top.u_locq.table_write
                             || pcse_formal.u_top.u_locq.table_sequence == number_t'(next_sequence - number_t'(in_flight)));
+      write_next: assert (!pcse_formal.u_top.u_locq.table_write
+                          || pcse_formal.u_top.u_locq.table_sequence == number_t'(data_sequence + number_t'(gap)));
 
       choice_room: assert (pcse_formal.u_top.u_dispatch.sector_active || !pcse_formal.u_top.u_dispatch.data_found
                            || count[data_choice] < 4'd8);
@@ -245,7 +280,9 @@ module guard_invariants
       if (serving) begin
         serve_head: assert (count[loc_engine] != '0 && read_sequence == head_number[loc_engine]
                             && sequence_valid[read_sequence]);
+        serve_number: assert (serve_age != '0 && serve_age <= 7'd56 && serve_written);
       end
+      next_listed: assert (sequence_valid[data_sequence] == (gap > 8'sd0));
       idle_settled: assert (state != 3'd0 || since_choice >= 4'd8);
       state_code: assert (state <= 3'd4);
       first_choice: assert (state == 3'd0 || settled >= 4'd7);
@@ -265,7 +302,7 @@ module guard_invariants
 
     assign taken_since = 8'(number_t'(next_sequence - number_t'(number)));
     assign sent_since = 8'(number_t'(data_sequence - number_t'(number)));
-    assign waiting = taken_since >= 8'(in_flight) + 8'd1 && $signed({1'b0, taken_since}) <= $signed({lead[7], lead});
+    assign waiting = $signed({1'b0, number_t'(number_t'(number) - data_sequence)}) < gap;
 
     always_comb begin
       if (checking) begin
@@ -276,13 +313,13 @@ module guard_invariants
           listed_known: assert (waiting || queued_numbers[number]);
           listed_range: assert (taken_since != '0 && taken_since <= 8'd120);
         end
-        if (sent_since != '0 && $signed({1'b0, sent_since}) <= $signed(9'(in_flight)) - $signed({lead[7], lead})) begin
+        if (sent_since != '0 && $signed({1'b0, sent_since}) + $signed({gap[7], gap}) <= 9'sd0) begin
           sent_queued: assert (queued_numbers[number]);
         end
         if (queued_numbers[number]) begin
           queued_age: assert (sent_since != '0 && sent_since <= 8'd56);
           listed_queued: assert (sequence_valid[number]
-                                 == ($signed({1'b0, sent_since}) + $signed({lead[7], lead}) >= $signed(9'(in_flight) + 9'sd1)));
+                                 == ($signed({1'b0, sent_since}) + $signed({gap[7], gap}) >= 9'sd1));
         end
       end
     end
@@ -293,6 +330,7 @@ module guard_invariants
       if (checking) begin
         fifo_count: assert (count[engine] <= 4'd8);
         fifo_pointers: assert (write_pointer[engine] == 3'(read_pointer[engine] + 3'(count[engine])));
+        arrived_limit: assert (arrived_in[engine] <= count[engine]);
 
         // Staging register and its input slice, which leave reset a cycle after the top
         if (settled == 4'd1) begin
@@ -330,6 +368,9 @@ module guard_invariants
           skip_turn: assert (4'(skips[engine]) + 4'(2'(2'(engine) - loc_engine - 2'd1))
                              + 4'(serving && head_older_left[engine][loc_engine] == '0) <= 4'd3);
         end
+        if (count[engine] != '0) begin
+          head_listed: assert (sequence_valid[head_number[engine]] == head_written[engine]);
+        end
         if (skips[engine] != '0) begin
           skip_arrived: assert (count[engine] != '0 && head_arrived[engine] && sequence_valid[head_number[engine]]);
         end
@@ -358,8 +399,11 @@ module guard_invariants
           pop_limit: assert (5'(younger_pops[engine][slot])
                              <= 5'd3 * 5'(3'd7 - position[engine][slot]) + 5'(skips[engine]));
           listed_slot: assert (sequence_valid[slot_number[engine][slot]]
-                               == ($signed({1'b0, 8'(slot_age[engine][slot])}) + $signed({lead[7], lead})
-                                   >= $signed(9'(in_flight) + 9'sd1)));
+                               == ($signed({2'b0, slot_age[engine][slot]}) + $signed({gap[7], gap}) >= 9'sd1));
+          arrived_order: assert (arrived[engine][slot] == (4'(position[engine][slot]) < arrived_in[engine]));
+          if (serving && !(loc_engine == 2'(engine) && read_pointer[engine] == 3'(slot))) begin
+            serve_other: assert (read_sequence != slot_number[engine][slot]);
+          end
           if (4'(position[engine][slot]) + 4'd1 < count[engine]) begin
             fifo_order: assert (slot_age[engine][slot] > slot_age[engine][NEXT]);
           end
