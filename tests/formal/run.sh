@@ -7,7 +7,7 @@ work=../../build/formal
 mutants=$work/mutants
 
 # Require the tools
-for tool in sby yosys yices-smt2; do
+for tool in sby yosys yices-smt2 python3; do
   if ! command -v "$tool" >/dev/null; then
     echo "formal: missing tool $tool"
     exit 1
@@ -57,21 +57,22 @@ run_task() {
   fi
 }
 
-# Run the short tasks while the proof runs, at most four solvers at once
-echo "formal: proof running in the background"
-run_task proof PASS > "$work/proof.summary" &
-proof_job=$!
+# Run the short tasks, then the induction step split by assertion, which takes six CPUs
 run_task bounded PASS
 run_task cover PASS
 run_task intake_mutant FAIL intake_guard
 run_task dispatch_mutant FAIL dispatch_guard
-wait $proof_job
-cat "$work/proof.summary"
-if grep -q "formal: proof passed" "$work/proof.summary"; then
+
+echo "formal: proof by tests/formal/split.sh started"
+start=$SECONDS
+if ./split.sh proof > "$work/split.log" 2>&1; then
+  echo "formal: proof passed in $((SECONDS - start)) s"
   passed=$((passed + 1))
 else
+  echo "formal: proof FAILED in $((SECONDS - start)) s (see $work/split.log)"
   failed=$((failed + 1))
 fi
+grep -E "^split: (base case|[0-9]+ )" "$work/split.log" | sed 's/^/  /'
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
