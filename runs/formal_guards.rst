@@ -6,8 +6,10 @@ Two guards protect the 128-entry table from sequence number aliasing. The intake
 still names a pending locator. The dispatcher's guard (``sequence_busy`` in ``pcse_dispatch``) holds a sector
 while the number of the sector 128 before it still waits at the head of a sequence FIFO. No bench run reaches
 either guard, and the record "Cases from the second reading of the plan" argues by hand that no legal stream
-can. These checks were run with SymbiYosys on the frozen RTL, with ``tests/formal/run.sh``, which writes its
-work under ``build/formal/``.
+can. These checks were run with SymbiYosys, Yosys and Yices on the frozen RTL, with ``tests/formal/run.sh``,
+which writes its work under ``build/formal/`` and ``build/formal_split/``. Both guards are proved unreachable
+on the harness below: the base case holds, and every assertion of the invariant set passes the induction
+step, checked one assertion at a time.
 
 Model
 -----
@@ -79,9 +81,11 @@ invariants for this argument, which the induction must confirm:
   next number, and no FIFO head equals ``data_sequence``.
 
 The invariants below state this argument. In the table, the lead is ``committed`` minus the queued sectors
-(the locator stream's lead over the data stream, from -32 to 64), a number is listed when its bit in
-``sequence_valid`` is set, and a number has arrived when its locator has passed the intake and the table
-write.
+(the locator stream's lead over the data stream, from -32 to 64), and the gap is the lead less the locators
+in the intake pipeline. The gap is kept in a ghost register (``gap``), which counts table writes less
+sectors dispatched, so it changes by one event at a time. A number is listed when its bit in
+``sequence_valid`` is set. A number has arrived when its locator has passed the intake and the table write,
+which for a dispatched number means that its age plus the gap is at least 1.
 
 .. list-table::
    :header-rows: 1
@@ -98,17 +102,26 @@ write.
        ``fifo_count``, ``fifo_pointers``, ``serve_head``, ``state_code``
      - The queue never holds more than 64 locators, the numbers in the intake pipeline are the last ones
        taken, a sector is pushed only into a FIFO with room, and a delivery reads the head of its FIFO,
-       whose locator is listed.
-   * - ``stream_lead``, ``lead_range``
-     - ``next_sequence`` minus ``data_sequence`` equals the lead modulo 128, and the lead lies from -32 to
-       64. Both streams number in order, and a delivery frees one entry and pops one sector.
-   * - ``pending_count``
-     - ``committed`` equals the locators in the intake pipeline, plus the queued sectors whose locator has
-       arrived, plus the arrived locators whose sectors are not yet dispatched. It replaces the count of
-       listed table bits of the first version with a count over the 32 FIFO slots.
+       whose locator is listed. ``write_next`` gives the number of a table write as ``data_sequence`` plus
+       the gap.
+   * - ``stream_lead``, ``lead_range``, ``gap_value``
+     - ``next_sequence`` minus ``data_sequence`` equals the lead modulo 128, the lead lies from -32 to 64,
+       and the ghost gap equals the lead less the locators in flight. Both streams number in order, and a
+       delivery frees one entry and pops one sector.
+   * - ``pending_count``, ``arrived_limit``, ``arrived_order`` (each FIFO slot), ``write_done``
+     - ``committed`` equals the locators in flight, plus the queued sectors whose locator has arrived, plus
+       the gap where it is positive. The arrived sectors of a FIFO are its oldest, so a ghost count for each
+       engine (``arrived_in``) marks where they end, and a slot has arrived exactly when its position is
+       below that count. A table write with a negative gap completes a queued sector of exactly one engine.
+       These replace the count over the 32 FIFO slots of the previous set.
+   * - ``serve_number``, ``serve_other`` (each FIFO slot), ``head_listed`` (each engine), ``next_listed``
+     - The number being served was dispatched 1 to 56 sectors ago and has arrived, and no other queued slot
+       holds it. Each FIFO head is listed exactly when it has arrived, and ``data_sequence`` is listed
+       exactly when the gap is positive. These state directly the facts that the design reads at a number of
+       its own choosing.
    * - ``listed_waiting``, ``listed_known``, ``listed_range`` (each number)
-     - A number is listed if it has arrived and its sector is not yet dispatched, and only then or while it
-       is queued. Every listed number was taken 1 to 120 numbers before ``next_sequence``.
+     - A number less than the gap ahead of ``data_sequence`` is listed, and a number is listed only then or
+       while it is queued. Every listed number was taken 1 to 120 numbers before ``next_sequence``.
    * - ``sent_queued``, ``queued_age``, ``listed_queued`` (each number)
      - A dispatched number whose locator has not arrived is queued. A queued number was dispatched 1 to 56
        sectors ago, and it is listed exactly when its locator has arrived.
@@ -125,9 +138,94 @@ write.
      - The round-robin bound. A later sector can be delivered ahead of an engine's head only once that head
        has arrived, and the pointer reaches the engine within three choices.
 
-The induction (task ``proof``, smtbmc with Yices, depth 1, the assumptions above) did not complete. The
-invariants were then checked one at a time as far as time allowed, as described below. Eleven of these
-checks stayed undecided and the invariants of each number were not run one by one, so this is not a proof.
+The model has 1,989 assertions, the two guards and the five reset checks among them.
+
+Induction step by assertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``proof`` task of ``guards.sby`` asks for the whole induction step in one query, which no solver has
+finished (see Runs). ``tests/formal/split.sh`` proves the same step one assertion at a time. It writes the
+model of the ``proof`` task with the same ``read_slang``, ``prep``, ``cutpoint`` and ``memory_map`` commands,
+and stops if they differ from ``guards.sby``, followed by the steps that sby runs before smtbmc. It then runs
+``tests/formal/split.py``, which keeps one incremental Yices process on each of at most six CPUs (9 to 14,
+or ``SPLIT_CPUS``). Each process holds the assumptions at steps 0 and 1, the transition and every assertion
+at step 0, and first confirms that this context has a state pair. A check asserts the negation of one
+assertion at step 1 and must get ``unsat`` within 600 s (``SPLIT_LIMIT``). Every assertion passes this way
+exactly when the depth-1 induction step of the ``proof`` task holds. The base case is run beside the
+checks: the model is unrolled from its initial state, every assertion is checked at steps 0 to 20 (depth 1
+needs step 0 only), and the 21 steps must then have a trace, so that a contradiction cannot pass.
+
+``tests/formal/split.plan`` orders the checks in three layers. A check in a later layer also holds the
+step-1 form of every assertion that passed in an earlier layer. Each of those facts was proved from the
+same context, so the layers still prove the induction step. Layer 2 holds the facts that follow in the same
+cycle from the slot and number facts (``serve_number``, ``head_listed``, ``serve_other``,
+``listed_queued``, ``queued_age`` and ``write_done``), and layer 3 holds ``listed_range``. The plan also
+checks ``write_done`` once for each of the 128 values of the table write's number at step 1, so that the
+solver reads one number's facts in each case. The cases cover every value.
+
+The script prints each result as it comes and writes a table of assertion, result and seconds to
+``build/formal_split/proof/results.txt``. It fails unless the base case and every assertion pass. A
+time-out, a solver crash, an ``unknown`` or unparsed answer, a context without a state pair and an
+assertion that was not run (with ``SPLIT_ONLY``) are all failures.
+
+.. list-table:: Induction step, one assertion at a time (limit 600 s, six solvers)
+   :header-rows: 1
+   :widths: 44 10 10 12 24
+
+   * - invariants
+     - count
+     - passed
+     - slowest
+     - solver time
+   * - reset, timing, intake, delivery and counting invariants, both guards
+     - 103
+     - 103
+     - 46 s (``pending_count``)
+     - 85 s
+   * - FIFO order, boundaries and distinct ages
+     - 912
+     - 912
+     - 8 s
+     - 639 s
+   * - ``age_sum``, ``age_range``, ``pop_limit``, ``arrived_order``, ``arrived_limit``
+     - 132
+     - 132
+     - 10 s
+     - 327 s
+   * - ``listed_slot``
+     - 32
+     - 32
+     - 31 s
+     - 477 s
+   * - ``skip_arrived``
+     - 4
+     - 4
+     - 11 s
+     - 34 s
+   * - ``serve_number``, ``serve_other``, ``head_listed``, ``write_done`` (layer 2)
+     - 38
+     - 38
+     - 143 s (``serve_number``)
+     - 2,729 s, of which 2,538 s in the 128 cases of ``write_done``
+   * - the six invariants of each number (``listed_queued``, ``queued_age`` in layer 2, ``listed_range`` in
+       layer 3)
+     - 768
+     - 768
+     - 23 s
+     - 3,730 s
+   * - base case, steps 0 to 20
+     - 1
+     - 1
+     - 30 s
+     - 30 s
+   * - total
+     - 1,989 and the base case
+     - all
+     - 143 s
+     - 8,052 s, 25 minutes on six CPUs
+
+No check timed out, and none found a counterexample to induction. The base case and the induction step
+both hold, so neither guard can be set in the model from the 19th cycle after power-up on.
 
 Cause and fixes
 ---------------
@@ -261,12 +359,92 @@ the induction, which then stand as further properties. Task ``pdr_mutant`` runs 
        ``read_time``, ``state_code`` and the four engines' ``slice_spare_full``); the guards and the other
        invariants timed out (5,824 time-outs over all passes), and no counterexample was found
 
-The guards are therefore still not proved after three well-founded attempts: k-induction with the
-invariants (25 minutes, then 2 hours with Yices and with Z3), the induction step split by property
-(1,107 of 1,912 passed), and property-directed reachability (3 hours, with and without the invariants).
-Each attempt fails on the same part of the argument, the table and FIFO contents at a number or slot that
-the solver must choose. The deepest bounded check stays at step 29 of ``make formal``, which passes, and no
-run of any engine found a counterexample. ``make formal`` keeps failing on its proof task.
+After these three attempts the guards were still not proved: k-induction with the invariants (25 minutes,
+then 2 hours with Yices and with Z3), the induction step split by property (1,107 of 1,912 passed), and
+property-directed reachability (3 hours, with and without the invariants). Each attempt failed on the same
+part of the argument, the table and FIFO contents at a number or slot that the solver must choose, and no
+run of any engine found a counterexample.
+
+Induction step by assertion, with a restated set
+------------------------------------------------
+
+The fourth attempt went back to the step split by property, with a script that is kept
+(``tests/formal/split.sh``, described under Proof). On the previous set, with a limit of 120 s and the
+number invariants of numbers 0, 37 and 100 only, it gave the same picture as the second attempt::
+
+   split: 1912 assertions in the model, 1162 to check, 6 solvers on CPUs 9,10,11,12,13,14, 120 s a check
+   split: [287/1162] g_engine_check[0].g_slot_check[0].listed_slot timeout in 120.1 s
+   split: [509/1162] g_engine_check[0].skip_arrived timeout in 120.1 s
+   split: [1162/1162] pending_count timeout in 120.1 s
+   split: 750 not run, 1122 passed, 40 timeout; base case passed
+
+The 40 time-outs were every ``listed_slot``, every ``skip_arrived``, ``pending_count`` and the three
+``listed_queued`` that were tried. Single runs of ``listed_slot`` (engine 0, slot 0) with one kind of event
+forbidden at step 0 showed no single cause. Without pops it passed in 27 s, without pushes it took 103 s,
+and only with pushes, pops and table writes all forbidden did it pass in under 5 s. Holding the slot's
+number fixed did not help either (68 s for one of the 128 values).
+
+Two things made these checks slow. First, an arrival was stated as the age plus the lead against the
+locators in flight, where the lead is ``committed`` less a sum of four FIFO counts and the locators in
+flight are a sum of three flags. Every check that reads an arrival had to work out again, through those
+adders, how the lead and the pipeline move in one cycle. Second, the table bits that the design reads at a
+number of its own choosing (a FIFO head, the number being served, ``data_sequence``) were only implied by
+the facts of each slot or each number. The solver then had to find the right one of 32 slots or 128
+numbers inside every check, and ``pending_count`` also compared two sums over the 32 slots.
+
+The set was restated in four ways, with no change to the assumptions or the RTL:
+
+- ``serve_number``, ``serve_other``, ``head_listed``, ``next_listed`` and ``write_next`` state the table
+  and number facts at the design's own read points. With them ``skip_arrived`` passed in 15 to 17 s, and
+  ``listed_slot`` of engine 0, slot 0 in 125 s.
+- The ghost ``gap`` replaces the lead less the locators in flight in every arrival and waiting condition,
+  and ``gap_value`` ties the two together in one check (20 s). With the gap as well, that ``listed_slot``
+  passed in 23 s, and ``listed_waiting`` of number 37 in 3 s instead of 38 to 62 s.
+- ``pending_count`` adds four ghost counts (``arrived_in``) instead of 32 slot flags. ``arrived_order``
+  and ``write_done`` carry the link to the slots, and each of them is a check of one slot or one cycle.
+  ``pending_count`` passed in 21 s alone and in 46 s in the full run.
+- Facts that follow in the same cycle from others were moved to layers 2 and 3 of the plan, and
+  ``write_done``, which was still running after 5 minutes whole, is split into the 128 values of the
+  written number (10 to 20 s each). ``queued_age`` of number 37 passes in 0.4 s in layer 2, against 26 s in
+  layer 1.
+
+.. list-table:: The hard checks before and after
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - check
+     - previous set, 120 s limit
+     - restated set, 600 s limit
+   * - ``listed_slot`` (32)
+     - 32 time-outs
+     - 32 passed, 8 to 31 s
+   * - ``skip_arrived`` (4)
+     - 4 time-outs
+     - 4 passed, at most 11 s
+   * - ``pending_count``
+     - time-out (still running after 900 s alone in the second attempt)
+     - passed in 46 s
+   * - ``listed_waiting`` (128)
+     - 3 run, 25 to 38 s
+     - 128 passed, at most 0.3 s
+   * - ``listed_known`` (128)
+     - 3 run, 14 to 25 s
+     - 128 passed, at most 13 s
+   * - ``sent_queued`` (128)
+     - 3 run, 65 to 91 s
+     - 128 passed, at most 15 s
+   * - ``listed_queued`` (128)
+     - 3 time-outs
+     - 128 passed in layer 2, at most 23 s
+   * - ``queued_age`` (128)
+     - 3 run, 13 to 19 s
+     - 128 passed in layer 2, at most 1.7 s
+   * - ``listed_range`` (128)
+     - 3 run, at most 0.1 s
+     - 128 passed in layer 3, at most 0.2 s
+   * - every assertion
+     - 1,122 of 1,912 passed, 40 time-outs, 750 not run
+     - 1,989 of 1,989 passed, and the base case
 
 Runs
 ----
@@ -285,8 +463,8 @@ Runs
      - smtbmc yices, k = 2 and 4
      - undecided, stopped in the last induction step
      - stopped after 29 min
-   * - ``proof`` now
-     - k-induction with the new set
+   * - ``proof`` second set
+     - k-induction with the second set
      - smtbmc yices, k = 1
      - undecided, stopped by the limit in the induction step (base case passed)
      - 25 min (limit)
@@ -310,6 +488,26 @@ Runs
      - abc pdr, expect fail
      - fails as expected at step 25
      - 5 s
+   * - ``split.sh``, second set
+     - the induction step one assertion at a time, numbers 0, 37 and 100 only
+     - six incremental Yices, 120 s a check
+     - 1,122 of 1,162 tried passed, 40 time-outs, 750 not run; base case passed
+     - 27 min
+   * - ``split.sh``, restated set
+     - the induction step one assertion at a time, three layers, ``write_done`` in 128 cases
+     - six incremental Yices, 600 s a check
+     - all 1,989 passed and the base case (steps 0 to 20)
+     - 25 min (8,052 s of solver time)
+   * - ``split.py --solver z3``, 13 checks
+     - a second solver on chosen checks of the restated set, outside ``make formal``
+     - six incremental Z3, 600 s a check
+     - base case and 10 checks passed (both guards among them), 3 time-outs, the rest not run
+     - 16 min
+   * - ``split.sh intake_mutant``
+     - the same on the intake mutant
+     - six incremental Yices, 600 s a check, expect fail
+     - fails as required: ``intake_guard`` fails in 1.3 s, the other 1,988 and the base case pass, exit 1
+     - 28 min
    * - ``bounded``
      - both guards from power-up, bounded only
      - smtbmc yices, 30 steps
@@ -331,7 +529,11 @@ Runs
      - fails as expected at step 24
      - 3 s
 
-``make formal`` (``tests/formal/run.sh``) was run as a whole and fails, because the proof is undecided:
+``make formal`` (``tests/formal/run.sh``) now runs the four short tasks one after another and then
+``tests/formal/split.sh`` as its proof, so that no more than six solvers run at once. The ``proof`` task of
+``guards.sby`` (k-induction in one query) stays in the file, and ``split.sh`` checks that its read commands
+are the same, but ``make formal`` no longer runs it. With the second set and the ``proof`` task,
+``make formal`` failed:
 
 ::
 
@@ -344,7 +546,23 @@ Runs
    formal: proof FAILED in 1502 s (status TIMEOUT 8 11, see ../../build/formal/proof.log)
    4 passed, 1 failed
 
-The whole run took 1,502 s, nearly all of it in the proof.
+With the restated set and ``split.sh``:
+
+::
+
+   formal: bounded passed in 3 s
+   formal: cover passed in 5 s
+   formal: intake_mutant passed in 4 s
+   formal: dispatch_mutant passed in 3 s
+   formal: proof by tests/formal/split.sh started
+   formal: proof passed in 1500 s
+     split: 1989 assertions in the model, 1989 to check, 6 solvers on CPUs 9,10,11,12,13,14, 600 s a check
+     split: base case, steps 0 to 20, passed in 27.7 s
+     split: 1989 passed; base case passed; table in ../../build/formal_split/proof/results.txt
+   5 passed, 0 failed
+
+The whole run took 1,515 s. The split took 8,482 s of solver time in this run, against 8,052 s in the
+first full run of the restated set, whose figures are in the table under Proof.
 
 The bounded check is far too short to reach either guard, which needs at least 64 sectors dispatched and
 at least 128 locator numbers taken. It only shows that the harness, the reset and the first deliveries are
@@ -354,6 +572,18 @@ one, and the dispatcher's guard compares the number of the last dispatched secto
 same harness find a legal stream that sets each guard, one step earlier than with the clocked assertions.
 The cover task shows that the assumptions leave legal traffic: a locator is read from the queue and a
 sector is queued for an engine.
+
+``split.sh`` was seen to fail on a bad input. Run as ``tests/formal/split.sh intake_mutant``, it builds the
+model from the intake mutant of ``run.sh`` and checks every assertion in the same way. The intake guard
+has a counterexample to induction at once, and the script reports it and exits with status 1::
+
+   split: 1989 assertions in the model, 1989 to check, 6 solvers on CPUs 9,10,11,12,13,14, 600 s a check
+   split: [22/1567] intake_guard failed in 1.3 s
+   split: base case, steps 0 to 20, passed in 26.5 s
+   split: 1 failed, 1988 passed; base case passed; table in ../../build/formal_split/intake_mutant/results.txt
+
+The base case of 21 steps passes on this mutant, because its first legal failure is at step 25. The
+induction step catches it without that depth.
 
 ``tests/formal/pdr.sh`` was run as a whole, beside the release 1.1 run, and fails on its two undecided
 tasks::
@@ -368,15 +598,20 @@ tasks::
 Open
 ----
 
-Neither guard is proved unreachable, after three methods (k-induction, the step split by property, and
-property-directed reachability). The ``proof`` task must finish with a pass before the review row or the
-specification can say so, and ``make formal`` fails until it does. The next work is on the checks that
-stayed undecided when taken alone: ``pending_count``, ``listed_slot``, ``skip_arrived`` and the invariants
-of each number. If you split the step by property as above, each of them must pass, together with the
-base case, before you can take the split as a proof. The invariant argument does not depend on engine
-latency, so the hand derivation's bound of 47 sectors in one search is neither used nor checked here.
+The proof covers the harness under Model, for one reset from power-up in functional mode. Later resets, test
+mode and the engine's own logic behind its staging register are not covered. The abstracted engines and the
+free data beats make the model larger than the block, so a trace found in it must be checked against the real
+engine before it is taken as a finding. The invariant argument does not depend on engine latency, so the hand
+derivation's bound of 47 sectors in one search is neither used nor checked here.
 
-The checks cover one reset from power-up in functional mode. Later resets, test mode and the engine's own
-logic behind its staging register are not covered. The abstracted engines and the free data beats make the
-model larger than the block, so a trace found in it must be checked against the real engine before it is
-taken as a finding.
+The step rests on Yices 2.7.0 alone and on the queries that ``tests/formal/split.py`` sends. No sum in the
+model is wider than 9 bits. Z3 4.13.3 was tried as a second solver through the same script
+(``split.py --solver z3``), outside ``make formal``. A full run was stopped after 30 minutes, because single
+checks took minutes there (``committed_limit`` and one ``age_sum`` timed out at 600 s). A run of 13 chosen
+checks then passed the base case, both guards, ``next_listed``, ``write_next``, ``table_number``,
+``stream_lead``, ``serve_head`` and three invariants of number 37, and timed out at 600 s on ``listed_slot``
+of engine 0, slot 0, on ``lead_range`` and on ``pending_count``. Neither run found a counterexample.
+
+The ``proof`` task of ``guards.sby`` and the ``pdr`` and ``pdr_inv`` tasks of ``tests/formal/pdr.sh`` were
+not run again on the restated set. The review table and the specification still describe the guards as
+unproved.
