@@ -46,8 +46,9 @@ if ! grep -qxF "inv: $read_command" guards.sby || ! grep -qxF "$cut_command" gua
   exit 1
 fi
 
-# Then apply the steps that sby runs before smtbmc
-cat > "$work/model.ys" <<EOF
+# Then run the three model steps of sby, which hands each one RTLIL from the last
+mkdir -p "$work/model"
+cat > "$work/model/design.ys" <<EOF
 $read_command
 prep -top pcse_formal
 $cut_command
@@ -55,6 +56,12 @@ memory_map
 opt_clean
 hierarchy -smtcheck
 rename -witness
+write_jny -no-connections ../model/design.json
+write_rtlil ../model/design.il
+EOF
+
+cat > "$work/model/design_prep.ys" <<EOF
+read_rtlil design.il
 scc -select; simplemap; select -clear
 memory_nordff
 async2sync
@@ -68,20 +75,26 @@ setundef -undriven -anyseq
 opt -fast
 rename -witness
 opt_clean
+write_rtlil design_prep.il
+EOF
+
+cat > "$work/model/design_smt2.ys" <<EOF
+read_rtlil design_prep.il
 hierarchy -smtcheck
 delete */t:\$print
 formalff -assume
 dffunmap
 stat
-write_smt2 -wires ../model.smt2
+write_smt2 -wires design_smt2.smt2
 EOF
 
 echo "split: writing the model of $input"
-if ! (cd "$work/src" && yosys -ql ../model.log ../model.ys); then
-  echo "split: yosys failed, see $work/model.log"
+if ! (cd "$work/src" && yosys -ql ../model/design.log ../model/design.ys) \
+   || ! (cd "$work/model" && yosys -ql design_prep.log design_prep.ys && yosys -ql design_smt2.log design_smt2.ys); then
+  echo "split: yosys failed, see the logs in $work/model"
   exit 1
 fi
 
 # Check every assertion, six solvers at most
-python3 split.py "$work/model.smt2" --plan split.plan --table "$work/results.txt" \
+python3 split.py "$work/model/design_smt2.smt2" --plan split.plan --table "$work/results.txt" \
   --cpus "${SPLIT_CPUS:-9-14}" --limit "${SPLIT_LIMIT:-600}" ${SPLIT_ONLY:+--only "$SPLIT_ONLY"}
