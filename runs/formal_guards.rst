@@ -146,7 +146,9 @@ Induction step by assertion
 The ``proof`` task of ``guards.sby`` asks for the whole induction step in one query, which no solver has
 finished (see Runs). ``tests/formal/split.sh`` proves the same step one assertion at a time. It writes the
 model of the ``proof`` task with the same ``read_slang``, ``prep``, ``cutpoint`` and ``memory_map`` commands,
-and stops if they differ from ``guards.sby``, followed by the steps that sby runs before smtbmc. It then runs
+and stops if they differ from ``guards.sby``, followed by the two steps that sby runs before smtbmc. The
+SMT-LIB file that it writes is byte for byte the one that sby writes for the ``proof`` task (compared on the
+restated set). It then runs
 ``tests/formal/split.py``, which keeps one incremental Yices process on each of at most six CPUs (9 to 14,
 or ``SPLIT_CPUS``). Each process holds the assumptions at steps 0 and 1, the transition and every assertion
 at step 0, and first confirms that this context has a state pair. A check asserts the negation of one
@@ -168,7 +170,7 @@ The script prints each result as it comes and writes a table of assertion, resul
 time-out, a solver crash, an ``unknown`` or unparsed answer, a context without a state pair and an
 assertion that was not run (with ``SPLIT_ONLY``) are all failures.
 
-.. list-table:: Induction step, one assertion at a time (limit 600 s, six solvers)
+.. list-table:: Induction step, one assertion at a time (limit 600 s, six solvers, ``make formal``)
    :header-rows: 1
    :widths: 44 10 10 12 24
 
@@ -181,48 +183,48 @@ assertion that was not run (with ``SPLIT_ONLY``) are all failures.
      - 103
      - 103
      - 46 s (``pending_count``)
-     - 85 s
+     - 82 s
    * - FIFO order, boundaries and distinct ages
      - 912
      - 912
      - 8 s
-     - 639 s
+     - 607 s
    * - ``age_sum``, ``age_range``, ``pop_limit``, ``arrived_order``, ``arrived_limit``
      - 132
      - 132
-     - 10 s
-     - 327 s
+     - 12 s
+     - 332 s
    * - ``listed_slot``
      - 32
      - 32
-     - 31 s
-     - 477 s
+     - 29 s
+     - 442 s
    * - ``skip_arrived``
      - 4
      - 4
-     - 11 s
-     - 34 s
+     - 12 s
+     - 29 s
    * - ``serve_number``, ``serve_other``, ``head_listed``, ``write_done`` (layer 2)
      - 38
      - 38
-     - 143 s (``serve_number``)
-     - 2,729 s, of which 2,538 s in the 128 cases of ``write_done``
+     - 120 s (``serve_number``)
+     - 3,701 s, of which 3,522 s in the 128 cases of ``write_done``
    * - the six invariants of each number (``listed_queued``, ``queued_age`` in layer 2, ``listed_range`` in
        layer 3)
      - 768
      - 768
-     - 23 s
-     - 3,730 s
+     - 20 s
+     - 3,722 s
    * - base case, steps 0 to 20
      - 1
      - 1
-     - 30 s
-     - 30 s
+     - 28 s
+     - 28 s
    * - total
      - 1,989 and the base case
      - all
-     - 143 s
-     - 8,052 s, 25 minutes on six CPUs
+     - 120 s
+     - 8,943 s, 26 minutes on six CPUs
 
 No check timed out, and none found a counterexample to induction. The base case and the induction step
 both hold, so neither guard can be set in the model from the 19th cycle after power-up on.
@@ -402,10 +404,10 @@ The set was restated in four ways, with no change to the assumptions or the RTL:
   passed in 23 s, and ``listed_waiting`` of number 37 in 3 s instead of 38 to 62 s.
 - ``pending_count`` adds four ghost counts (``arrived_in``) instead of 32 slot flags. ``arrived_order``
   and ``write_done`` carry the link to the slots, and each of them is a check of one slot or one cycle.
-  ``pending_count`` passed in 21 s alone and in 46 s in the full run.
+  ``pending_count`` passed in 21 s alone and in 46 s in a full run.
 - Facts that follow in the same cycle from others were moved to layers 2 and 3 of the plan, and
   ``write_done``, which was still running after 5 minutes whole, is split into the 128 values of the
-  written number (10 to 20 s each). ``queued_age`` of number 37 passes in 0.4 s in layer 2, against 26 s in
+  written number (about 20 to 30 s each). ``queued_age`` of number 37 passes in 0.4 s in layer 2, against 26 s in
   layer 1.
 
 .. list-table:: The hard checks before and after
@@ -417,28 +419,28 @@ The set was restated in four ways, with no change to the assumptions or the RTL:
      - restated set, 600 s limit
    * - ``listed_slot`` (32)
      - 32 time-outs
-     - 32 passed, 8 to 31 s
+     - 32 passed, 7 to 29 s
    * - ``skip_arrived`` (4)
      - 4 time-outs
-     - 4 passed, at most 11 s
+     - 4 passed, at most 12 s
    * - ``pending_count``
      - time-out (still running after 900 s alone in the second attempt)
      - passed in 46 s
    * - ``listed_waiting`` (128)
      - 3 run, 25 to 38 s
-     - 128 passed, at most 0.3 s
+     - 128 passed, at most 0.4 s
    * - ``listed_known`` (128)
      - 3 run, 14 to 25 s
      - 128 passed, at most 13 s
    * - ``sent_queued`` (128)
      - 3 run, 65 to 91 s
-     - 128 passed, at most 15 s
+     - 128 passed, at most 14 s
    * - ``listed_queued`` (128)
      - 3 time-outs
-     - 128 passed in layer 2, at most 23 s
+     - 128 passed in layer 2, at most 20 s
    * - ``queued_age`` (128)
      - 3 run, 13 to 19 s
-     - 128 passed in layer 2, at most 1.7 s
+     - 128 passed in layer 2, at most 1.9 s
    * - ``listed_range`` (128)
      - 3 run, at most 0.1 s
      - 128 passed in layer 3, at most 0.2 s
@@ -497,16 +499,17 @@ Runs
      - the induction step one assertion at a time, three layers, ``write_done`` in 128 cases
      - six incremental Yices, 600 s a check
      - all 1,989 passed and the base case (steps 0 to 20)
-     - 25 min (8,052 s of solver time)
+     - 26 min (8,943 s of solver time), in ``make formal``
    * - ``split.py --solver z3``, 13 checks
-     - a second solver on chosen checks of the restated set, outside ``make formal``
+     - a second solver on chosen checks of the restated set (model written in one session), outside
+       ``make formal``
      - six incremental Z3, 600 s a check
      - base case and 10 checks passed (both guards among them), 3 time-outs, the rest not run
      - 16 min
    * - ``split.sh intake_mutant``
      - the same on the intake mutant
      - six incremental Yices, 600 s a check, expect fail
-     - fails as required: ``intake_guard`` fails in 1.3 s, the other 1,988 and the base case pass, exit 1
+     - fails as required: ``intake_guard`` fails in 0.3 s, the other 1,988 and the base case pass, exit 1
      - 28 min
    * - ``bounded``
      - both guards from power-up, bounded only
@@ -551,18 +554,20 @@ With the restated set and ``split.sh``:
 ::
 
    formal: bounded passed in 3 s
-   formal: cover passed in 5 s
+   formal: cover passed in 4 s
    formal: intake_mutant passed in 4 s
    formal: dispatch_mutant passed in 3 s
    formal: proof by tests/formal/split.sh started
-   formal: proof passed in 1500 s
+   formal: proof passed in 1585 s
      split: 1989 assertions in the model, 1989 to check, 6 solvers on CPUs 9,10,11,12,13,14, 600 s a check
-     split: base case, steps 0 to 20, passed in 27.7 s
+     split: base case, steps 0 to 20, passed in 27.6 s
      split: 1989 passed; base case passed; table in ../../build/formal_split/proof/results.txt
    5 passed, 0 failed
 
-The whole run took 1,515 s. The split took 8,482 s of solver time in this run, against 8,052 s in the
-first full run of the restated set, whose figures are in the table under Proof.
+The whole run took 1,599 s, and the table under Proof gives its figures. Two earlier runs of the same set,
+made while ``split.sh`` still wrote the model in one Yosys session (the same assertions, registers and
+wires in another order), passed as well: the split alone in 25 minutes (8,052 s of solver time), and
+``make formal`` as a whole in 1,515 s.
 
 The bounded check is far too short to reach either guard, which needs at least 64 sectors dispatched and
 at least 128 locator numbers taken. It only shows that the harness, the reset and the first deliveries are
@@ -575,11 +580,12 @@ sector is queued for an engine.
 
 ``split.sh`` was seen to fail on a bad input. Run as ``tests/formal/split.sh intake_mutant``, it builds the
 model from the intake mutant of ``run.sh`` and checks every assertion in the same way. The intake guard
-has a counterexample to induction at once, and the script reports it and exits with status 1::
+has a counterexample to induction at once, and the script reports it and exits with status 1. An earlier
+run, with the model written in one session, gave the same result::
 
    split: 1989 assertions in the model, 1989 to check, 6 solvers on CPUs 9,10,11,12,13,14, 600 s a check
-   split: [22/1567] intake_guard failed in 1.3 s
-   split: base case, steps 0 to 20, passed in 26.5 s
+   split: [7/1567] intake_guard failed in 0.3 s
+   split: base case, steps 0 to 20, passed in 29.6 s
    split: 1 failed, 1988 passed; base case passed; table in ../../build/formal_split/intake_mutant/results.txt
 
 The base case of 21 steps passes on this mutant, because its first legal failure is at step 25. The
