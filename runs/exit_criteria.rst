@@ -37,3 +37,10 @@ passed. No sign-off item is pending.
      - The release run is that clean rebuild, and every one of its steps passed. ``make handoff`` and
        ``make handoff-check`` on its results wrote and loaded every view, with manifests that name commit
        3b108b1 and a clean tree (``runs/handoff.rst``).
+
+Release 1.2 meets the same four criteria on its own run, one ``make signoff-eco`` of commit 31fa25e from a
+fresh clone (run eco_threshold_31fa25e, ``runs/release_1.2.rst``). Both ECO configurations gave SIGNOFF PASS
+with their [frozen] checks and goals, flat timing passed (+47.6 ps, +11.2 ps), the clock tree passed in
+every mode at both corners (516.5 ps and 67.6 ps in ``func`` at the slow corner), the scan shift simulation
+passed on both ECO netlists, and its hand-off views were written and loaded once, with manifests that name
+commit 31fa25e and a clean tree.

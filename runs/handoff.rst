@@ -172,6 +172,55 @@ sign-off uses the engine's views from ``build/views``. In the top's stream of re
 of the engine hold their metal shapes more than once after the merge, with the same geometry. ``make handoff`` writes
 every view again on each run.
 
+Release 1.2 views
+-----------------
+
+The views of release 1.2, the threshold ECO, were written by the ``handoff`` step of one
+``make signoff-eco`` of commit 31fa25e from a fresh clone (run eco_threshold_31fa25e), into
+``build/eco_threshold/handoff`` of that build, and its ``handoff-check`` step loaded each once and passed in
+87 s. Each ``MANIFEST`` names run eco_threshold_31fa25e and commit 31fa25e with a clean tree. The check found
+the ECO engine's layout merged into the top's stream with the handed-off engine's extent, cells and metal
+geometry. In that stream 162 library cells of the engine hold their metal shapes more than once, with the
+same geometry.
+
+Worst slack in ps from that check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - engine ``func``
+     - +16.77
+     - +27.05
+     - +156.31
+     - +11.22
+   * - engine ``shift`` and ``capture``
+     - +4107.77
+     - +27.05
+     - +4247.31
+     - +11.22
+   * - top ``func``
+     - +47.32
+     - +37.45
+     - +187.97
+     - +11.29
+   * - top ``shift``
+     - +453.28
+     - +37.45
+     - +741.54
+     - +11.29
+   * - top ``capture``
+     - +2899.22
+     - +37.45
+     - +3374.02
+     - +11.29
+
+The netlists with supply pins give the same slack. The engine's LEF equals release 1.1's.
+
 Earlier views
 -------------
 

@@ -7,6 +7,12 @@ locator, so a threshold of 0 flags every sector. The comparison sits in the engi
 (``pcse_merge``), so the change reaches all four engines through the one hardened ``pcse_engine``. The top's
 own logic and layout do not change.
 
+Release 1.2 is commit 31fa25e, built by one ``make signoff-eco`` from a fresh clone (run name
+eco_threshold_31fa25e). Both ECO sign-offs passed, and every step of the run passed::
+
+    SIGNOFF PASS pcse_engine_threshold: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS pcse_top_threshold: 32 passed; not applicable: antenna, faults
+
 The frozen design's RTL, testbench, constraints and flow stay as release 1.1 has them, and ``make signoff``
 still rebuilds release 1.1. The change and its tests are ``eco/threshold/threshold.patch``, which
 ``make eco-threshold-src`` applies to a copy under ``build/eco_threshold/src``. The testbench case and its
@@ -182,8 +188,241 @@ them, and all passed:
 The hand-off views of this trial name the run eco_threshold_trial, and their manifests name a working tree
 with changes, so they are not the release 1.2 views.
 
-IR maps of the trial
+The trial's IR map table and pictures equalled those of the release run below in every figure, and only
+the run name differed.
+
+The stage chain
+~~~~~~~~~~~~~~~
+
+The trial ran the ECO's steps by hand at 4 threads. ``make eco-threshold NUM_CORES=8`` then ran the same
+chain through its make stages in the working build, from the copy of the sources to the streamed top, in
+1,054 s. Its synthesis equals the trial's but for the source paths in the attributes, the patch is the same
+68 and 30 cells, and the ECO engine's ``6_final.odb``, DEF and netlist are byte-equal to the trial's at 4
+threads (``strmcmp`` finds no GDS difference). The streamed top's database equals release 1.1's. The trial's
+sign-off and check results therefore hold for this layout, and the release run at 8 threads is expected to
+repeat it.
+
+Release run
+-----------
+
+Release 1.2 is commit 31fa25e. Its design, constraints, flow, patch and ECO scripts are those of the trial
+above, and the commit before it changed this record only. ``SIGNOFF_CORES=8 make signoff-eco`` ran from a
+fresh clone of 31fa25e, with ``build/`` empty (a link to an empty folder under ``/var/cache``) and without
+``SIGNOFF_RECORD``, so that both ECO sign-offs compared their figures with the trial's rows in
+``runs/signoff.csv``. The run name is eco_threshold_31fa25e. It ended after 14,844 s (4 h 7 min) with
+``signoff-eco: every step passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - time (s)
+   * - ``frozen-engine``: the engine of release 1.1 to its final database and views
+     - pass
+     - 3,256
+   * - ``frozen-top``: the top of release 1.1 to its final database
+     - pass
+     - 6,558
+   * - ``eco-bench``: the new bench case on the frozen RTL (must fail) and on the patched copy
+     - pass
+     - 142
+   * - ``eco-layout``: ``make eco-threshold``, from the patched sources to the streamed top
+     - pass
+     - 1,041
+   * - ``engine-signoff``: ``signoff/pcse_engine_threshold.toml``
+     - SIGNOFF PASS, 31 passed
+     - 574
+   * - ``top-signoff``: ``signoff/pcse_top_threshold.toml``
+     - SIGNOFF PASS, 32 passed
+     - 1,355
+   * - ``four-state``: reset simulation of the patched RTL
+     - pass
+     - 40
+   * - ``targets``
+     - pass
+     - 16
+   * - ``scan-sim-engine``, ``scan-sim-top``: scan shift simulation of the ECO netlists
+     - pass, 10 and 48 chains
+     - 97, 437
+   * - ``flat-timing``
+     - pass
+     - 446
+   * - ``clock-tree``
+     - pass
+     - 462
+   * - ``shift-ir``
+     - pass
+     - 171
+   * - ``handoff``, ``handoff-check``
+     - pass
+     - 159, 87
+   * - ``ir-maps``
+     - pass
+     - 3
+
+The frozen steps rebuilt release 1.1. The engine's DEF, netlist and views equal those of the release 1.1
+build, and ``strmcmp`` finds no difference in its GDS. The top's database, DEF and netlist are byte-equal to
+release 1.1's, and its GDS differs only in its time stamp. Note that the engine's ``6_final.odb`` is not
+byte-equal: from the global route on, the same access point records are stored in another order, and the
+DEF written from it is equal.
+
+The ECO then repeated the trial exactly. The patch was the same 30 cells to remove and 68 to add, the
+detailed router went from 388 violations to none in six passes, and the ECO engine's DEF and netlist are
+byte-equal to the trial's (``strmcmp`` finds no GDS difference). Both sign-off reports equal the trial's in
+every figure but the bench's run time, so both record checks passed.
+
+What the ECO touched
 ~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - expected before the run
+     - release run
+   * - cells added
+     - 68
+     - 68
+   * - cells removed
+     - 30
+     - 30
+   * - cells resized or moved
+     - 0
+     - 0
+   * - nets routed again
+     - 146
+     - 219
+   * - top cells and nets changed
+     - 0
+     - 0
+
+The 73 nets beyond the 146 of the patch are the detailed router's, as in the trial (section "Trial on the
+layouts of e082fed"). Among them are the clock nets ``clk``, ``clk_regs`` and ``array_clk``, whose wiring
+changed by a few segments, while the clock tree's cells, places and sinks did not ([frozen]
+``clock_tree`` passes). The ``nets_rerouted`` goal of 250 allows them, with the reason in the
+configuration.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.1's figures come from its own release run (rebuild_3b108b1), and release 1.2's from
+eco_threshold_31fa25e. Slack is the worst over every mode at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine, release 1.1
+     - engine, release 1.2
+     - top, release 1.1
+     - top, release 1.2
+   * - sign-off
+     - PASS, 29 passed
+     - PASS, 31 passed
+     - PASS, 31 passed
+     - PASS, 32 passed
+   * - setup slack (ps)
+     - +17.2
+     - +16.8
+     - +47.3
+     - +47.3
+   * - hold slack (ps)
+     - +11.2
+     - +11.2
+     - +11.3
+     - +11.3
+   * - placed cells
+     - 34,589
+     - 34,627
+     - 21,907
+     - 21,907
+   * - cell area (um2)
+     - 5,159.2
+     - 5,162.6
+     - 3,187.6
+     - 3,187.6
+   * - utilization
+     - 45.9%
+     - 45.9%
+     - 
+     - 
+   * - wire length (um)
+     - 199,913
+     - 200,709
+     - 355,002
+     - 355,002
+   * - vias
+     - 321,418
+     - 322,380
+     - unchanged
+     - unchanged
+   * - clock skew, port register skew (ps)
+     - 49.5, 36.7
+     - 49.6, 36.6
+     - unchanged
+     - unchanged
+   * - power, workload at TT (mW)
+     - 27.194
+     - 27.196
+     - 120.687
+     - 120.694
+   * - functional drop, VDD and VSS
+     - 0.255%, 0.257%
+     - 0.255%, 0.257%
+     - 1.233%, 1.312%
+     - 1.233%, 1.312%
+
+The project's checks on the ECO layouts, against release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2
+     - release 1.1
+   * - four-state simulation
+     - pass, on the patched RTL
+     - pass
+   * - targets
+     - pass: 48 chains of 443 to 473 flops, 1.6% SLVT over the block, engine utilization 45.9%
+     - pass, the same
+   * - scan shift simulation
+     - pass: the engine's 10 chains and the block's 48, on the ECO netlists
+     - pass
+   * - flat timing, every mode at both corners
+     - setup +47.6 ps, hold +11.2 ps
+     - setup +49.7 ps, hold +11.2 ps
+   * - clock tree, ``func`` at the slow corner
+     - 516.5 ps insertion, 67.6 ps skew; every mode at both corners within 595 ps and 100 ps
+     - 516.3 ps, 67.4 ps
+   * - shift IR
+     - engine 0.196%, top 1.871% (group 0, VSS)
+     - the same
+   * - IR maps
+     - every map drawn and within its share (table below)
+     - the same
+
+Flat setup is 2.1 ps less than release 1.1's, on the same path (``din_data[82]`` into the intake's input
+slice). That port's input delay is counted from the clock arrival at the latest engine register, which rose
+from 472.2 ps (a register of ``u_engine3``) to 474.3 ps (``u_engine2/g_column[3].u_column/group_sum_q[40]``,
+behind ``array_clk``) where the router changed the engine's clock wires. The top's sign-off, which reads the
+engine's timing views, keeps setup at +47.3 ps, and the clock tree check's latest sink moved from 516.3 to
+516.5 ps.
+
+Hand-off
+~~~~~~~~
+
+The run's ``handoff`` step wrote the views of the ECO engine and of the top over it, and ``handoff-check``
+loaded each once and passed. Both manifests name the run eco_threshold_31fa25e and commit 31fa25e with a
+clean tree. The engine's LEF equals release 1.1's, and its Liberty, netlist, SDC, SPEF and GDS are new. The
+top's Liberty and GDS are new. Its netlist, LEF and SDC files are byte-equal to release 1.1's, and its SPEF
+differs only in its date line. The integration notes list what you must take again.
+
+IR maps
+~~~~~~~
+
+The pictures are in ``runs/img/eco_threshold/``.
 
 .. ir-maps table start
 
@@ -216,7 +455,7 @@ IR maps of the trial
      - 27.20
      - 4 x 0.275 mW, access rate 4.55% to 5.41%
      - no, kit Liberty
-     - eco_threshold_trial
+     - eco_threshold_31fa25e
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_engine
      - functional workload
@@ -229,7 +468,7 @@ IR maps of the trial
      - 27.20
      - 4 x 0.275 mW, access rate 4.55% to 5.41%
      - no, kit Liberty
-     - eco_threshold_trial
+     - eco_threshold_31fa25e
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_top
      - functional workload
@@ -242,7 +481,7 @@ IR maps of the trial
      - 120.69
      - 3 x 0.143 mW, access rate 0.46%
      - no, kit Liberty
-     - eco_threshold_trial
+     - eco_threshold_31fa25e
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_top
      - functional workload
@@ -255,7 +494,7 @@ IR maps of the trial
      - 120.69
      - 3 x 0.143 mW, access rate 0.46%
      - no, kit Liberty
-     - eco_threshold_trial
+     - eco_threshold_31fa25e
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_engine
      - staggered shift
@@ -268,7 +507,7 @@ IR maps of the trial
      - 37.17
      - 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - eco_threshold_trial
+     - eco_threshold_31fa25e
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_engine
      - staggered shift
@@ -281,7 +520,7 @@ IR maps of the trial
      - 37.17
      - 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - eco_threshold_trial
+     - eco_threshold_31fa25e
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -294,7 +533,7 @@ IR maps of the trial
      - 73.74
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - eco_threshold_trial (engines eco_threshold_trial)
+     - eco_threshold_31fa25e (engines eco_threshold_31fa25e)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -307,7 +546,7 @@ IR maps of the trial
      - 73.74
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - eco_threshold_trial (engines eco_threshold_trial)
+     - eco_threshold_31fa25e (engines eco_threshold_31fa25e)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -320,7 +559,7 @@ IR maps of the trial
      - 39.38
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - eco_threshold_trial (engines eco_threshold_trial)
+     - eco_threshold_31fa25e (engines eco_threshold_31fa25e)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -333,7 +572,7 @@ IR maps of the trial
      - 39.38
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - eco_threshold_trial (engines eco_threshold_trial)
+     - eco_threshold_31fa25e (engines eco_threshold_31fa25e)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -346,7 +585,7 @@ IR maps of the trial
      - 39.38
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - eco_threshold_trial (engines eco_threshold_trial)
+     - eco_threshold_31fa25e (engines eco_threshold_31fa25e)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -359,7 +598,7 @@ IR maps of the trial
      - 39.38
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - eco_threshold_trial (engines eco_threshold_trial)
+     - eco_threshold_31fa25e (engines eco_threshold_31fa25e)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -372,7 +611,7 @@ IR maps of the trial
      - 39.38
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - eco_threshold_trial (engines eco_threshold_trial)
+     - eco_threshold_31fa25e (engines eco_threshold_31fa25e)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -385,29 +624,21 @@ IR maps of the trial
      - 39.38
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - eco_threshold_trial (engines eco_threshold_trial)
+     - eco_threshold_31fa25e (engines eco_threshold_31fa25e)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
 
 .. ir-maps table end
 
-The stage chain
-~~~~~~~~~~~~~~~
+What failed or went unchecked
+-----------------------------
 
-The trial ran the ECO's steps by hand at 4 threads. ``make eco-threshold NUM_CORES=8`` then ran the same
-chain through its make stages in the working build, from the copy of the sources to the streamed top, in
-1,054 s. Its synthesis equals the trial's but for the source paths in the attributes, the patch is the same
-68 and 30 cells, and the ECO engine's ``6_final.odb``, DEF and netlist are byte-equal to the trial's at 4
-threads (``strmcmp`` finds no GDS difference). The streamed top's database equals release 1.1's. The trial's
-sign-off and check results therefore hold for this layout, and the release run at 8 threads is expected to
-repeat it.
+No step failed. These are not covered by the run:
 
-Release run
------------
-
-Release 1.2 is made by one ``SIGNOFF_CORES=8 make signoff-eco`` from a fresh clone of the commit that adds
-this section, with ``build/`` empty (a link to an empty folder under ``/var/cache``) and without
-``SIGNOFF_RECORD``, so that both ECO sign-offs compare their figures with the trial's rows in
-``runs/signoff.csv``. Its run name is eco_threshold_ followed by that commit. This commit changes this
-record only; its design, constraints, flow, patch and ECO scripts are those of the trial above.
-
-Until that run ends, the figures above are the trial's, on the working build of e082fed.
+- The router's 73 extra nets, clock segments among them, were accepted under the ``nets_rerouted`` goal.
+  They raised the latest engine register's clock arrival by 2.1 ps, and flat port setup lost the same.
+  Holding every other wire (for example as special nets in a separate routing session) was not tried.
+- The ECO engine's timing views were read by the top's sign-off, flat timing and ``handoff-check`` only.
+- ``signoff run --release`` was not run on the ECO configurations. The run's own sign-offs are the release
+  runs, as for release 1.1.
+- The formal checks of the sequence guards do not read the engine's logic behind its staging register, so
+  the change is outside them, and they were not run again for this release.

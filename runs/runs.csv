@@ -41,3 +41,5 @@ eco_threshold_trial,pcse_engine,signoff,16.8,0.0,11.2,0,0,5163,34627,45.9,thresh
 eco_threshold_trial,pcse_top,signoff,47.3,0.0,11.3,0,0,3188,21907,,the e082fed top streamed with the ECO engine's views and GDS; netlist placement and wires unchanged ([frozen] 25 items); SIGNOFF PASS pcse_top_threshold (31 passed)
 rebuild_3b108b1,pcse_engine,signoff,17.2,0.0,11.2,0,0,5159,34589,45.9,release 1.1 (3b108b1) from a fresh clone at 8 threads without SIGNOFF_RECORD: SIGNOFF PASS (29 passed; record against e082fed passed); database DEF and netlist byte-equal to e082fed's
 rebuild_3b108b1,pcse_top,signoff,47.3,0.0,11.3,0,0,3188,21907,,release 1.1 (3b108b1) in the same run: SIGNOFF PASS (31 passed; record against e082fed passed); every project step passed; GDS equal to e082fed's (strmcmp); 3 h 53 min for the whole run
+eco_threshold_31fa25e,pcse_engine,signoff,16.8,0.0,11.2,0,0,5163,34627,45.9,release 1.2 (31fa25e) by make signoff-eco from a fresh clone at 8 threads without SIGNOFF_RECORD: frozen engine DEF netlist and GDS equal to release 1.1's; ECO 68 added 30 removed 0 moved 219 nets rerouted; DEF and netlist byte-equal to the trial's; SIGNOFF PASS pcse_engine_threshold (31 passed; record against the trial passed)
+eco_threshold_31fa25e,pcse_top,signoff,47.3,0.0,11.3,0,0,3188,21907,,release 1.2 (31fa25e) in the same run: frozen top database DEF and netlist byte-equal to release 1.1's; SIGNOFF PASS pcse_top_threshold (32 passed; record against the trial passed); every project step passed; 4 h 7 min for the whole run
