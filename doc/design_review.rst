@@ -178,18 +178,16 @@ result still holds.
        equal the oldest pending one modulo 128.
      - bench run ``alias`` for the failing case, and ``make formal`` (``tests/formal/run.sh``) and
        ``tests/formal/pdr.sh`` for the two 128-number guards of the intake and the dispatcher.
-     - open. The ``alias`` run passes on the RTL and both netlists (release 1.1). With 6-bit numbers it
+     - closed. The ``alias`` run passes on the RTL and both netlists (release 1.1). With 6-bit numbers it
        fails, as the record "Cases from the second reading of the plan" shows, which also derives by hand
-       that no legal stream reaches either guard. The formal checks ran on earlier commits whose RTL equals
-       release 1.1's, so they hold for it. They check both guards with SymbiYosys on ``pcse_top``, each engine
-       reduced to its staging register and every engine, data and configuration behaviour left free.
-       Mutants of both guards fail as they should, both covers are reached, and the deepest bounded check
-       passes to step 29. Three methods left both guards undecided: k-induction with the invariants
-       (25 minutes, then 2 hours with Yices and with Z3), the induction step split by property (1,107 of
-       1,912 checks passed), and property-directed reachability (ABC ``pdr`` for 3 hours, without and with
-       the invariants, to frames 59 and 66, no counterexample). Each stops on the table and FIFO contents at
-       a number or slot that the solver must choose, and this limits the proof (record "Formal checks of the
-       sequence guards")
+       that no legal stream reaches either guard. ``make formal`` proves both guards unreachable on
+       ``pcse_top`` in functional mode, with each engine reduced to its staging register and every engine,
+       data and configuration behaviour left free. The induction step of the 1,989 assertions of the
+       invariant set passes one assertion at a time (``tests/formal/split.sh``, Yices), and so does the base
+       case. Mutants of both guards fail as they should, and the intake mutant also fails the split. The
+       proof ran on RTL equal to releases 1.1 and 1.2 (the ECO changes only the engine's merge). It covers
+       one reset from power-up and not test mode, and it rests on one solver: of 13 checks run again in
+       Z3, 10 passed and 3 timed out (record "Formal checks of the sequence guards")
    * - R18
      - Two offset arrays of 30 bumps a rail put bumps of the two rails 35 um apart on a 50 um pitch, so the
        IR sources and strap sizing rested on sites that can't exist.

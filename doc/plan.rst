@@ -746,9 +746,9 @@ the locator of a sector at most one search after the sector is dispatched to it,
 its earlier sectors and the contexts they need are free or finish within that search. That is 5836 cycles
 plus about 200 for deliveries and fills, in which the data bus, at one sector per 129 cycles at most,
 dispatches at most 47 sectors. The guards therefore protect against a fault only. This bound is derived by
-hand, and no bench run reaches either guard. The formal checks of the guards (``make formal``) do not prove
-them unreachable yet: their k-induction, which needs no assumption on engine latency, has not completed,
-and their bounded check reaches only 11 cycles after reset.
+hand, and no bench run reaches either guard. The formal checks of the guards (``make formal``) prove them
+unreachable by induction, with no assumption on engine latency, for one reset from power-up in functional
+mode.
 
 Area and die
 ~~~~~~~~~~~~

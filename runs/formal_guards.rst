@@ -567,7 +567,9 @@ With the restated set and ``split.sh``:
 The whole run took 1,599 s, and the table under Proof gives its figures. Two earlier runs of the same set,
 made while ``split.sh`` still wrote the model in one Yosys session (the same assertions, registers and
 wires in another order), passed as well: the split alone in 25 minutes (8,052 s of solver time), and
-``make formal`` as a whole in 1,515 s.
+``make formal`` as a whole in 1,515 s. ``make formal`` was then run once more from a fresh clone of commit
+0c0fdc1, beside a CI run, and passed the same way: 5 passed and 0 failed in 1,633 s, with the proof passed
+in 1,618 s and the base case in 28.8 s.
 
 The bounded check is far too short to reach either guard, which needs at least 64 sectors dispatched and
 at least 128 locator numbers taken. It only shows that the harness, the reset and the first deliveries are
