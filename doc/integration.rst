@@ -17,11 +17,17 @@ passed. The sign-off tool ended with these lines::
     SIGNOFF PASS pcse_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS pcse_top: 31 passed; not applicable: frozen, antenna, faults
 
-Every measured figure below is from that build and is labelled "release 1.1". A figure that names another
-run was not measured again on the release build, and its row says why. A figure without a run is a limit of
-the specification, or is planned or derived as its row says. One item is open. No run or proof yet shows that
-the sequence aliasing guards of the locator queue and the dispatcher can never fire, and three methods have
-each left the question undecided. It is listed with its effect on you at the end.
+Release 1.2 is commit 31fa25e. It changes one rule of the interface, when ``dout_over_threshold`` is set,
+and was made as an ECO on release 1.1's routed engine. One ``make signoff-eco`` from a clean checkout (run
+name eco_threshold_31fa25e) gave SIGNOFF PASS on the ECO engine and on the top that holds it, and every one of
+the project's checks passed on its layouts. Section "Threshold ECO (release 1.2)" gives what changed and
+what you must take again.
+
+Every measured figure below is from the release 1.1 build and is labelled "release 1.1", because release
+1.2 leaves the top's layout as it is and changes the engine's figures by less than their rounding, except
+where section "Threshold ECO (release 1.2)" says otherwise. A figure that names another run was not
+measured again on the release build, and its row says why. A figure without a run is a limit of the
+specification, or is planned or derived as its row says. No item is open.
 
 Outline and layers
 ------------------
@@ -630,12 +636,17 @@ the views. Each manifest names the run rebuild_3b108b1 and commit 3b108b1 with a
 Threshold ECO (release 1.2)
 ---------------------------
 
-Release 1.2 will change one rule: ``dout_over_threshold`` is 1 when ``dout_errors`` is at least the
-threshold in force for the sector's locator, so a threshold of 0 flags every sector. The threshold's field,
-width, reset value and timing of application do not change. The change is an ECO on release 1.1's routed
-engine, and the top's own netlist, placement and wires stay as they are (``runs/release_1.2.rst``).
+Release 1.2 changes one rule: ``dout_over_threshold`` is 1 when ``dout_errors`` is at least the threshold in
+force for the sector's locator, so a threshold of 0 flags every sector. The threshold's field, width, reset
+value (32) and timing of application do not change. The change was made as an ECO on release 1.1's routed
+engine (``runs/release_1.2.rst``). It added 68 cells and removed 30 in the merge's threshold comparison,
+moved no other cell and routed 219 nets again. The top's netlist, placement and wires are unchanged.
 
-When it is released, take these again. The engine's LEF pins and the top's ports do not change.
+The interface specification in ``doc/`` describes release 1.1, because the frozen design's files stay as
+they are. Release 1.2's text of the rule is in ``eco/threshold/threshold.patch``, and
+``make eco-threshold-src`` writes the patched specification to ``build/eco_threshold/src/doc/``.
+
+Take these again. The engine's LEF, the top's ports and the top's LEF do not change.
 
 .. list-table::
    :header-rows: 1
@@ -644,32 +655,30 @@ When it is released, take these again. The engine's LEF pins and the top's ports
    * - view
      - change
    * - engine Liberty (every mode and corner), netlist, SPEF and GDS
-     - 68 cells added and 30 removed in the merge's threshold comparison, and their nets routed again
+     - the ECO's cells and nets. The engine's setup slack is +16.8 ps (release 1.1: +17.2 ps) and hold
+       +11.2 ps, in every mode at both corners
    * - top GDS
      - the same top with the ECO engine merged into its stream
-   * - top Liberty, netlist and SPEF
-     - written again over the ECO engine's views; the top's own cells and wires are unchanged
+   * - top Liberty (every mode and corner)
+     - written again over the ECO engine's views. The top's own cells and wires are unchanged, and its setup
+       and hold stay at +47.3 ps and +11.3 ps. The top's netlist, LEF and SDC files are byte-equal to
+       release 1.1's, and its SPEF differs only in its date line
 
-Release 1.2 is not yet released. Its trial views were built from the working build of e082fed and loaded
-once by ``make handoff-check``, which passed; the run that makes release 1.2 has not been made.
+In the ECO the detailed router also changed the wiring of 73 nets outside the patch, clock nets among
+them, and the latest engine register's clock arrives 2.1 ps later at the slow corner. Flat timing therefore
+reads setup +47.6 ps (release 1.1: +49.7 ps) on the port path of ``din_data[82]``, and the clock tree's
+insertion delay 516.5 ps with 67.6 ps of skew (release 1.1: 516.3 ps and 67.4 ps). Hold, drop and the shift
+IR map are unchanged.
+
+The views of release 1.2 are delivered. ``make handoff`` wrote them from the release run's ECO layouts, and
+``make handoff-check`` loaded each once and passed. Each manifest names the run eco_threshold_31fa25e and
+commit 31fa25e with a clean tree.
 
 Open items
 ----------
 
-No sign-off item is pending. The record "Formal checks of the sequence guards" gives the figures of the one
-open item, and the last column says what it means for you until it is closed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 50 32
-
-   * - item
-     - figure
-     - effect on integration
-   * - sequence guards
-     - no run or proof reaches the 128-number guards of the locator queue and the dispatcher. The formal
-       checks, which ``make signoff`` does not run and which ran on RTL equal to release 1.1's, pass their
-       mutants, their covers and a bounded check to step 29. Three methods each left both guards undecided,
-       with no counterexample: k-induction (up to 2 hours), the induction step split by property, and
-       property-directed reachability (3 hours, without and with the invariants)
-     - the bound derived by hand in the specification stands unproved
+No sign-off item is pending, and no item is open. The sequence aliasing guards of the locator queue and
+the dispatcher, the last open item of release 1.1, are proved unreachable on the formal harness of the record
+"Formal checks of the sequence guards". That proof covers one reset from power-up in functional mode.
+Each engine is reduced to its staging register with its timing left free, so every search latency is
+covered. Later resets and test mode are not covered.

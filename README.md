@@ -29,18 +29,26 @@ passed. Every project step of that run passed, the hand-off views were built fro
 the databases, DEF and netlists of both levels are byte-equal to the working build of e082fed, and
 `strmcmp` finds no difference in either GDS.
 
-**Release 1.2 (the threshold ECO) is not yet released.** The change sets `dout_over_threshold` when
-`dout_errors` is at least the threshold in force, so a threshold of 0 flags every sector. It is a patch in
-`eco/threshold` and a scripted ECO on release 1.1's routed engine (`make eco-threshold`,
-`runs/release_1.2.rst`). A trial on the working build, whose layouts equal release 1.1's, gave SIGNOFF PASS
-on the ECO engine (30 passed; 68 cells added and 30 removed, as the cone's difference predicted) and on
-the top with the ECO engine streamed in (31 passed), and every project check passed on the ECO layouts.
-The run that makes release 1.2, `make signoff-eco` from a fresh clone, has not been made.
+**Release 1.2 is signed off.** It is release 1.1 with one functional change, made as an ECO on release
+1.1's routed engine: `dout_over_threshold` is set when `dout_errors` is at least the threshold in force
+(it was "greater than"), so a threshold of 0 flags every sector. The change is a patch in `eco/threshold`,
+and the ECO is the scripted stage `make eco-threshold` (`runs/release_1.2.rst`). Release 1.2 is commit
+31fa25e. One `make signoff-eco` from a fresh clone of it, with `build/` empty, at 8 threads and without
+`SIGNOFF_RECORD` (run name eco_threshold_31fa25e), rebuilt release 1.1's layouts, made the ECO and gave:
 
-`make ci` from a fresh clone of 2cc9d4f, with an empty `HOME`, gave 12 passed, 0 failed in 14.6 minutes
+    SIGNOFF PASS pcse_engine_threshold: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS pcse_top_threshold: 32 passed; not applicable: antenna, faults
+
+The ECO added 68 cells and removed 30, as the cone's difference predicted before the run, moved none, and
+routed 219 nets again (146 from the patch, 73 more by the detailed router). The top's netlist, placement
+and wires are unchanged ([frozen] checks of both levels). Every project check passed on the ECO layouts,
+and the hand-off views of that run were loaded once.
+
+`make ci` from a fresh clone of 0c0fdc1, with an empty `HOME`, gave 12 passed, 0 failed in 14.9 minutes
 (`.ci/run`); the commits after it change documents only. `make formal` is not part of CI.
 
-Every figure below is from the release 1.1 run (rebuild_3b108b1), unless its row names another run.
+The table gives the base design's figures, from the release 1.1 run (rebuild_3b108b1), unless its row names
+another run. Release 1.2 changes only the figures in the second table.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,6 +76,21 @@ Every figure below is from the release 1.1 run (rebuild_3b108b1), unless its row
 | plain channel | at most 12 um, wires, repeaters and grid | 11.88 um, no logic cell in it | target checks |
 | scan chains | at most 500 flops, within 10% | 48 chains of 443 to 473 flops; the scan shift simulation passes on both final netlists | scan shift simulation |
 
+Release 1.2's figures that differ from the base design's, from eco_threshold_31fa25e (commit 31fa25e):
+
+| target | specification | release 1.2 | release 1.1 |
+|---|---|---|---|
+| ECO cells added, removed, moved | 68, 30, 0 expected from the cone's difference | 68, 30, 0 | |
+| nets routed again | at most 250 (the ECO's own goal) | 219 | |
+| engine setup and hold, every mode, both corners | met | +16.8 ps and +11.2 ps | +17.2 ps and +11.2 ps |
+| top setup and hold | met | +47.3 ps and +11.3 ps, unchanged | +47.3 ps and +11.3 ps |
+| flat timing | met | setup +47.6 ps, hold +11.2 ps | +49.7 ps, +11.2 ps |
+| insertion delay and skew, `func` at the slow corner | at most 595 ps and 100 ps | 516.5 ps and 67.6 ps | 516.3 ps and 67.4 ps |
+| engine cells, cell area, wire length | | 34,627, 5,162.6 um2, 200,709 um | 34,589, 5,159.2 um2, 199,913 um |
+| power, engine and top | | 27.196 mW and 120.694 mW | 27.194 mW and 120.687 mW |
+
+Drop, shift IR, slew, utilization, SLVT share, chains and the top's layout are unchanged.
+
 ## What is closed and what is open
 
 Closed: the specification, the interface specification, the integration notes and the design review table
@@ -79,20 +102,23 @@ the clock tree's insertion delay and skew across the hierarchy in every mode at 
 and slew at both levels and setup and hold in flat timing in every mode at both corners, the top's routing
 and DRC, the port register skew, the outline goals, sign-off of both levels, and release 1.1: one clean
 `make signoff` with SIGNOFF PASS on both levels and every project step passing, the release bars of
-`signoff run --release` on both levels, and the hand-off views of that build, loaded once.
+`signoff run --release` on both levels, and the hand-off views of that build, loaded once. Release 1.2:
+the threshold ECO from one clean `make signoff-eco`, with SIGNOFF PASS on the ECO engine and on the top that
+holds it, every project check passing on the ECO layouts, and their hand-off views, loaded once.
+
+The 128-number guards of the locator queue and the dispatcher are proved unreachable on the formal harness
+(`runs/formal_guards.rst`). `make formal` checks the induction step of the 1,989 assertions of the invariant
+set one assertion at a time (`tests/formal/split.sh`, Yices), and every one passes, with the base case. The
+proof covers one reset from power-up in functional mode, with each engine reduced to its staging register
+and every data and configuration behaviour left free. It rests on Yices alone: of 13 checks run again in
+Z3, 10 passed and 3 timed out at 600 s.
 
 Open:
-- The 128-number guards of the locator queue and the dispatcher: no bench run reaches them, and three
-  methods have not proved them unreachable (`runs/formal_guards.rst`). k-induction with the record's
-  invariants stayed undecided after 25 minutes and after 2 hours with Yices and with Z3; checking the
-  induction step one assertion at a time passed 1,107 of 1,912; ABC's property-directed reachability
-  stayed undecided after 3 hours with and without the invariants. The deepest bounded check reaches step
-  29, and no run found a counterexample. `make formal` fails on its proof task, and
-  `tests/formal/pdr.sh` fails on its two pdr tasks.
-- Release 1.2, the threshold ECO: its trial on the working build passes every sign-off and project check,
-  but the release run, `make signoff-eco` from a fresh clone, has not been made. In the trial the
-  detailed router changed the wiring of 73 nets beyond the 146 that the patch touches, clock nets among
-  them; holding those wires was not tried.
+- The ECO's detailed router changed the wiring of 73 nets beyond the 146 that the patch touches, clock
+  nets among them, which raised the latest engine register's clock arrival by 2.1 ps. Holding those wires
+  was not tried.
+- Later resets and test mode are outside the guards' proof, and `tests/formal/pdr.sh`, which runs ABC's
+  pdr on the harness, still fails on its two undecided tasks; it was not run on the present invariant set.
 - The top's detailed route takes about 90 minutes at 8 threads and stays between 59 and 175 violations for
   about a dozen iterations, at the west edge's pin nets and the VSS via stacks of the M5 strap at
   x = 0.3 um. Moving that strap is a floorplan change that has not been tried.
@@ -117,7 +143,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog 13 or later, KLayout and Python 3.
 | `make test` | every bench run outside sign-off, and the bench at P = 6 to 10 |
 | `make eco-threshold` | the threshold ECO on the frozen routed databases: the patched copy of the sources, its synthesis, the cone's difference, the patched engine, its views and the top streamed with it (`make eco-threshold-bench` runs the new bench case on the frozen and the patched RTL) |
 | `make signoff-eco` | from a clean checkout: the frozen layouts, the new bench case, the ECO, `signoff` on `signoff/pcse_engine_threshold.toml` and `signoff/pcse_top_threshold.toml`, the project's checks on the ECO layouts and their hand-off views |
-| `tests/formal/pdr.sh` | property-directed reachability on the guards' harness, three tasks of up to 3 hours each; fails while undecided |
-| `make formal` | the formal checks of the sequence guards with SymbiYosys (about 25 minutes; fails while the induction is undecided) |
+| `tests/formal/pdr.sh` | property-directed reachability on the guards' harness, three tasks of up to 3 hours each; it fails while its tasks are undecided, and is not the proof |
+| `make formal` | the formal checks of the sequence guards: bounded, cover and mutant tasks with SymbiYosys, then the proof by `tests/formal/split.sh` (about 26 minutes on six CPUs) |
 
 `build/` holds every result and is not committed.
