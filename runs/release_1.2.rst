@@ -272,6 +272,12 @@ detailed router went from 388 violations to none in six passes, and the ECO engi
 byte-equal to the trial's (``strmcmp`` finds no GDS difference). Both sign-off reports equal the trial's in
 every figure but the bench's run time, so both record checks passed.
 
+``signoff run --release`` then ran on both ECO configurations of the release build, each into a folder of
+its own, and passed::
+
+    SIGNOFF PASS pcse_engine_threshold: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS pcse_top_threshold: 32 passed; not applicable: antenna, faults
+
 What the ECO touched
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -638,7 +644,5 @@ No step failed. These are not covered by the run:
   They raised the latest engine register's clock arrival by 2.1 ps, and flat port setup lost the same.
   Holding every other wire (for example as special nets in a separate routing session) was not tried.
 - The ECO engine's timing views were read by the top's sign-off, flat timing and ``handoff-check`` only.
-- ``signoff run --release`` was not run on the ECO configurations. The run's own sign-offs are the release
-  runs, as for release 1.1.
 - The formal checks of the sequence guards do not read the engine's logic behind its staging register, so
   the change is outside them, and they were not run again for this release.

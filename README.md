@@ -12,7 +12,8 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The picture is the routed top of release 1.1, drawn on M6 and M7: the four engines, the queue SRAMs in the
 spine, the signal runs through the channel and the spine's logic lane, and the clock trunks along the south
-margin. The routed engine is in `runs/img/pcse_engine_final.png`.
+margin. The routed engine is in `runs/img/pcse_engine_final.png`. Release 1.2 adds 68 cells and removes 30 inside
+the engine's correction merge and routes 219 of its nets again, which the picture does not resolve.
 
 ## Status
 
@@ -42,7 +43,8 @@ and the ECO is the scripted stage `make eco-threshold` (`runs/release_1.2.rst`).
 The ECO added 68 cells and removed 30, as the cone's difference predicted before the run, moved none, and
 routed 219 nets again (146 from the patch, 73 more by the detailed router). The top's netlist, placement
 and wires are unchanged ([frozen] checks of both levels). Every project check passed on the ECO layouts,
-and the hand-off views of that run were loaded once.
+and the hand-off views of that run were loaded once. `signoff run --release` passed on both ECO
+configurations of the release build.
 
 `make ci` from a fresh clone of 0c0fdc1, with an empty `HOME`, gave 12 passed, 0 failed in 14.9 minutes
 (`.ci/run`); the commits after it change documents only. `make formal` is not part of CI.
