@@ -45,7 +45,8 @@
     "seconds": 40,
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=threshold_equal +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

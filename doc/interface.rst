@@ -133,7 +133,7 @@ registers. ``NS`` is the number of scan chains of the block (section Test ports)
      - out
      - 1
      - ``clk``
-     - ``dout_errors`` is above the threshold in force, held for all 64 beats
+     - ``dout_errors`` is at or above the threshold in force, held for all 64 beats
    * - ``dout_ready``
      - in
      - 1
@@ -510,7 +510,8 @@ Results
      - 1 when the degree is above 40, or when the roots found differ from the degree. A malformed locator
        has degree 63, so its sector is always uncorrectable. Degree 0 with no roots is correctable.
    * - ``dout_over_threshold``
-     - 1 when ``dout_errors`` is greater than the threshold that was in force for the sector's locator
+     - 1 when ``dout_errors`` is equal to or greater than the threshold that was in force for the sector's
+       locator, so a threshold of 0 flags every sector
    * - ``dout_data``
      - The sector data, corrected as described below
 

@@ -645,6 +645,9 @@ and has the runs below. Every run passes on the RTL at P = 6.
    * - ``config``
      - A zero mask in mid-traffic, an engine disabled with sectors in it, threshold changes, and a
        configuration packet against a dispatch in flight
+   * - ``threshold_equal``
+     - Sectors with one root fewer than the threshold, as many roots and one more, at the reset value, at 0
+       and at a value set in mid-stream while sectors of the old threshold are in flight
    * - ``pending``
      - The locator stream 64 sectors ahead with engines finishing out of order, and 64 locators pending
    * - ``alias``
@@ -659,6 +662,15 @@ and has the runs below. Every run passes on the RTL at P = 6.
    * - ``workload``
      - The sustained workload with full-degree locators on all engines, which prints
        ``FIGURE throughput_mbps`` and ``FIGURE positions`` and gives the activity for power
+
+Sign-off takes at most twelve runs in a level's bench list. The top's list holds every run above but
+``threshold_equal``, with seeds 1 and 2 of ``backpressure`` and ``reset`` and seed 1 of the others.
+``threshold_equal`` with seed 1 is an extra bench in the top's sign-off configuration, so coverage and
+mutants run it there, while the bench check and a release run do not. It is also in the engine's list beside
+``workload``, so the engine's sign-off runs it on the RTL and on the engine's netlists, at a release too. The
+engine's own testbench adds ``stalls`` with seeds 1 and 2 and ``reset`` as an extra bench. A fault in the
+engine's configuration plants the strict comparison (greater than) in the merge, and ``threshold_equal``
+must fail on it.
 
 The block has one functional clock and one reset, so no transfer crosses between clocks in functional mode
 and the reset tests cover that reset alone. The throughput window runs from the end of sector j to the end

@@ -258,7 +258,7 @@ def correct_sector(entry, beats):
         data=data,
         errors=len(roots),
         uncorrectable=entry.degree > T_MAX or len(roots) != entry.degree,
-        over_threshold=len(roots) > entry.threshold,
+        over_threshold=len(roots) >= entry.threshold,
     )
 
 

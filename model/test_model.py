@@ -188,10 +188,11 @@ class CorrectionTest(unittest.TestCase):
         self.assertEqual(result.errors, 5)
         self.assertTrue(result.uncorrectable)
 
-    def test_threshold_is_strict(self):
+    def test_threshold_includes_equal(self):
         positions = [600, 700, 800]
-        self.assertFalse(self.correct(positions, threshold=3)[2].over_threshold)
-        self.assertTrue(self.correct(positions, threshold=2)[2].over_threshold)
+        self.assertFalse(self.correct(positions, threshold=4)[2].over_threshold)
+        self.assertTrue(self.correct(positions, threshold=3)[2].over_threshold)
+        self.assertTrue(self.correct([], threshold=0)[2].over_threshold)
 
 
 class StreamTest(unittest.TestCase):
@@ -283,7 +284,7 @@ class StreamTest(unittest.TestCase):
 
     def test_threshold_follows_locator_order(self):
         self.block.send_locator(self.locator_beats(1))
-        self.block.loc_beat(model.config_beat(0b1111, 2), True)
+        self.block.loc_beat(model.config_beat(0b1111, 3), True)
         self.block.send_locator(self.locator_beats(2))
         self.send_paired((1, 2), self.clean_sectors(2))
         self.assertEqual([result.over_threshold for result in self.block.results], [False, True])

@@ -158,7 +158,7 @@ module pcse_merge
   assign result_errors = sector_count[result_buffer];
   assign result_uncorrectable = sector_degree[result_buffer] > DEGREE_BITS'(T_MAX)
                                 || sector_count[result_buffer] != sector_degree[result_buffer];
-  assign result_over_threshold = sector_count[result_buffer] > sector_threshold[result_buffer];
+  assign result_over_threshold = sector_count[result_buffer] >= sector_threshold[result_buffer];
 
   // Pipeline valid bits
   always_ff @(posedge clk) begin

@@ -49,6 +49,14 @@ gds = "$engine_views/pcse_engine.gds"
 lib = { slow = "$engine_views/pcse_engine_slow.lib", typical = "$engine_views/pcse_engine_typical.lib", fast = "$engine_views/pcse_engine_fast.lib" }
 report = "$engine_judged"
 
+# The bench list in design.json holds the twelve runs that sign-off allows, so threshold_equal runs here as an
+# extra bench of the same testbench. Coverage and mutants run it, but the bench check and a release run do not,
+# so the engine's configuration, whose bench is this testbench, keeps it in its own list as well.
+[[extra_bench]]
+top = "pcse_top_tb"
+files = ["tb/pcse_top_tb.sv"]
+plusargs = ["+test=threshold_equal +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -204,7 +204,7 @@ module pcse_engine_tb;
     sector_tag.push_back(tag);
     sector_found.push_back(chosen.size());
     sector_uncorrectable.push_back(degree > T_MAX || degree != chosen.size());
-    sector_over.push_back(chosen.size() > threshold);
+    sector_over.push_back(chosen.size() >= threshold);
     sector_expected.push_back(expected);
     sent++;
   endfunction

@@ -693,7 +693,7 @@ module pcse_top_tb;
           errors_expected = COUNT_BITS'(model.entry_found[number]);
           uncorrectable_expected = model.entry_malformed[number] || model.entry_degree[number] > T_MAX ||
                                    model.entry_found[number] != model.entry_degree[number];
-          over_expected = model.entry_found[number] > int'(model.entry_threshold[number]);
+          over_expected = model.entry_found[number] >= int'(model.entry_threshold[number]);
           if (dout_errors != errors_expected || dout_uncorrectable != uncorrectable_expected ||
               dout_over_threshold != over_expected)
             fail($sformatf("tag %h sector %0d: errors %0d uncorrectable %b over_threshold %b, expected %0d %b %b (degree %0d, threshold %0d)",
@@ -1489,6 +1489,40 @@ module pcse_top_tb;
     wait_done("reset");
   endtask
 
+  task automatic run_threshold_equal();
+    localparam int MIDSTREAM_THRESHOLD = 17;
+
+    // Stay at the reset value, before any configuration packet
+    $display("[%0d] threshold_equal: threshold %0d from reset, sectors with %0d, %0d and %0d roots", cycle,
+             THRESHOLD_RESET, THRESHOLD_RESET - 1, THRESHOLD_RESET, THRESHOLD_RESET + 1);
+    set_stalls(10, 4, 10, 4, 10, 8);
+    for (int count = THRESHOLD_RESET - 1; count <= THRESHOLD_RESET + 1; count++) model.push_random_pair(count, count);
+
+    // No sector can have fewer roots than a threshold of 0, so only the equal and higher counts are sent.
+    // The sector with one root fewer than the next threshold must still be flagged under this one.
+    $display("[%0d] threshold_equal: threshold 0, sectors with 0, 1 and %0d roots", cycle, MIDSTREAM_THRESHOLD - 1);
+    model.push_config(4'b1111, 6'd0);
+    model.push_random_pair(0, 0);
+    model.push_random_pair(1, 1);
+    model.push_random_pair(MIDSTREAM_THRESHOLD - 1, MIDSTREAM_THRESHOLD - 1);
+
+    // Change the threshold behind the sectors in flight
+    $display("[%0d] threshold_equal: threshold %0d in mid-stream, sectors with %0d, %0d, %0d and 0 roots", cycle,
+             MIDSTREAM_THRESHOLD, MIDSTREAM_THRESHOLD - 1, MIDSTREAM_THRESHOLD, MIDSTREAM_THRESHOLD + 1);
+    model.push_config(4'b1111, THRESHOLD_BITS'(MIDSTREAM_THRESHOLD));
+    for (int count = MIDSTREAM_THRESHOLD - 1; count <= MIDSTREAM_THRESHOLD + 1; count++)
+      model.push_random_pair(count, count);
+    model.push_random_pair(0, 0);
+
+    // Check that the packet met sectors of the old thresholds
+    while (model.loc_queue_data.size() > 0 || loc_busy) step();
+    $display("[%0d] threshold_equal: last configuration packet taken, %0d sectors out, %0d locators sent", cycle,
+             model.completed, model.entry_tag.size());
+    if (model.completed > 0)
+      fail($sformatf("%0d sectors came out before the threshold changed in mid-stream", model.completed));
+    wait_done("threshold_equal");
+  endtask
+
   // Check the end of a run
   task automatic finish_run();
     int missing = 0;
@@ -1539,6 +1573,7 @@ module pcse_top_tb;
       "uncorrectable": run_uncorrectable();
       "backpressure": run_backpressure();
       "reset": run_reset();
+      "threshold_equal": run_threshold_equal();
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

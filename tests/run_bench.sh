@@ -19,6 +19,7 @@ runs=(
   "+test=backpressure +seed=2"
   "+test=reset +seed=1"
   "+test=reset +seed=2"
+  "+test=threshold_equal +seed=1"
 )
 
 if ! tests/build_bench.sh rtl "$build"; then
