@@ -124,7 +124,6 @@ engine-image: engine-place
 
 include flow/top.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 # Scan shift simulation of the final netlists: the engine alone, then the whole block
 .PHONY: scan-sim
@@ -171,11 +170,6 @@ ci:
 .PHONY: signoff
 signoff:
 	tests/signoff.sh
-
-# The threshold ECO from a clean checkout: frozen layouts, the ECO, its sign-off and the project's checks
-.PHONY: signoff-eco
-signoff-eco:
-	tests/signoff_eco.sh
 
 # Formal checks of the sequence aliasing guards
 .PHONY: formal
