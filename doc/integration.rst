@@ -18,10 +18,10 @@ passed. The sign-off tool ended with these lines::
     SIGNOFF PASS pcse_top: 31 passed; not applicable: frozen, antenna, faults
 
 Release 1.2 is commit 31fa25e. It changes one rule of the interface, when ``dout_over_threshold`` is set,
-and was made as an ECO on release 1.1's routed engine. One ``make signoff-eco`` from a clean checkout (run
-name eco_threshold_31fa25e) gave SIGNOFF PASS on the ECO engine and on the top that holds it, and every one of
-the project's checks passed on its layouts. Section "Threshold ECO (release 1.2)" gives what changed and
-what you must take again.
+and was made as an ECO on release 1.1's routed engine. One ``make signoff-eco`` from a clean checkout of that
+commit (run name eco_threshold_31fa25e) gave SIGNOFF PASS on the ECO engine and on the top that holds it,
+and every one of the project's checks passed on its layouts. Section "Threshold ECO (release 1.2)" gives
+what changed and what you must take again.
 
 Every measured figure below is from the release 1.1 build and is labelled "release 1.1", because release
 1.2 leaves the top's layout as it is and changes the engine's figures by less than their rounding, except
@@ -642,9 +642,8 @@ value (32) and timing of application do not change. The change was made as an EC
 engine (``runs/release_1.2.rst``). It added 68 cells and removed 30 in the merge's threshold comparison,
 moved no other cell and routed 219 nets again. The top's netlist, placement and wires are unchanged.
 
-The interface specification in ``doc/`` describes release 1.1, because the frozen design's files stay as
-they are. Release 1.2's text of the rule is in ``eco/threshold/threshold.patch``, and
-``make eco-threshold-src`` writes the patched specification to ``build/eco_threshold/src/doc/``.
+The interface specification gives the rule as release 1.2 has it (sections Ports of pcse_top and Results).
+Release 1.1 set the flag only when ``dout_errors`` was greater than the threshold.
 
 Take these again. The engine's LEF, the top's ports and the top's LEF do not change.
 
@@ -673,6 +672,53 @@ IR map are unchanged.
 The views of release 1.2 are delivered. ``make handoff`` wrote them from the release run's ECO layouts, and
 ``make handoff-check`` loaded each once and passed. Each manifest names the run eco_threshold_31fa25e and
 commit 31fa25e with a clean tree.
+
+Functional ECO stages
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's ECO was made by a chain of make stages (``make eco-threshold``) that exists only in its own
+commit, 31fa25e. The two scripts of that chain stay in ``flow/eco`` for the next functional change to a
+routed engine, and you make such a change with the steps below. Each step works in a folder of its own under
+``build/``, so the frozen design's sources, stages and databases stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - step
+     - what it does
+   * - patched copy
+     - The change is a patch in ``eco/``, which ``patch -p1 --fuzz=0`` applies to a copy of ``rtl``, ``tb``,
+       ``model``, ``doc``, ``sim``, ``tests/cases``, ``tests/models`` and ``designs``. A hunk that lands
+       only with an offset or fuzz is refused.
+   * - synthesis
+     - The patched engine is synthesized with the frozen settings (``flow/engine/config.mk`` and
+       ``flow/engine/synth.mk``) in an ORFS work folder of its own, with ``VERILOG_FILES`` naming the copy.
+       This netlist is the equivalence reference of the ECO's sign-off.
+   * - cone difference
+     - ``flow/eco/cone_diff.py`` compares the new netlist with the frozen ``1_2_yosys.v``. You give it the
+       synthesized module (``--module``, a regular expression), the output whose cone changed
+       (``--output``), the module's instance path in the layout (``--prefix``), the kit's Liberty files
+       (``--liberty``) and a stem for new names (``--name``). It writes the cells to add, with each input on
+       a frozen net, and the frozen cells to remove (``--json``). It stops when the output keeps its
+       function or when any other output of the module changes.
+   * - engine patch
+     - The frozen ``6_final.odb`` and ``6_final.sdc`` are copied into the ECO's results folder as
+       ``6_0_eco_start.odb`` and ``6_0_eco_start.sdc``, and the SDC again as ``5_route.sdc``. ORFS's
+       ``run`` target then runs ``flow/eco/cone_patch.tcl`` with ``ECO_PATCH`` naming the JSON file,
+       followed by ``do-6_final.sdc do-6_report elapsed do-gds``.
+   * - views
+     - ``flow/scripts/write_views.tcl`` writes the ECO engine's LEF and Liberty in one session for each
+       corner, and the GDS is copied beside them.
+   * - top
+     - The frozen top's ``6_1_fill.odb`` and ``6_1_fill.sdc`` are copied into a work folder of their own,
+       and the top's final stage (``flow/top.mk``) runs again on them with the ECO engine's LEF, Liberty
+       and GDS. The top's netlist, cells and wires are not touched.
+
+Each ECO also needs a sign-off configuration of each level with the same limits, a [frozen] table that
+names the replaced cells, goals on the cells added, removed and moved and on the nets routed again, and a
+fault that plants the old behaviour. The two configurations of release 1.2
+(``signoff/pcse_engine_threshold.toml`` and ``signoff/pcse_top_threshold.toml`` at 31fa25e) show the form.
 
 Open items
 ----------

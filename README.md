@@ -32,10 +32,11 @@ the databases, DEF and netlists of both levels are byte-equal to the working bui
 
 **Release 1.2 is signed off.** It is release 1.1 with one functional change, made as an ECO on release
 1.1's routed engine: `dout_over_threshold` is set when `dout_errors` is at least the threshold in force
-(it was "greater than"), so a threshold of 0 flags every sector. The change is a patch in `eco/threshold`,
-and the ECO is the scripted stage `make eco-threshold` (`runs/release_1.2.rst`). Release 1.2 is commit
-31fa25e. One `make signoff-eco` from a fresh clone of it, with `build/` empty, at 8 threads and without
-`SIGNOFF_RECORD` (run name eco_threshold_31fa25e), rebuilt release 1.1's layouts, made the ECO and gave:
+(it was "greater than"), so a threshold of 0 flags every sector. In that release the change was a patch in
+`eco/threshold`, and the ECO was the scripted stage `make eco-threshold` (`runs/release_1.2.rst`). Release
+1.2 is commit 31fa25e. One `make signoff-eco` from a fresh clone of it, with `build/` empty, at 8 threads and
+without `SIGNOFF_RECORD` (run name eco_threshold_31fa25e), rebuilt release 1.1's layouts, made the ECO and
+gave:
 
     SIGNOFF PASS pcse_engine_threshold: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS pcse_top_threshold: 32 passed; not applicable: antenna, faults
@@ -125,6 +126,13 @@ Open:
   about a dozen iterations, at the west edge's pin nets and the VSS via stacks of the M5 strap at
   x = 0.3 um. Moving that strap is a floorplan change that has not been tried.
 
+## Rebuilding a release
+
+Each release is rebuilt from its own commit. For release 1.1, clone the repository at 3b108b1, leave
+`build/` empty and run `make signoff`. For release 1.2, clone it at 31fa25e and run `make signoff-eco`, which
+rebuilds release 1.1's layouts and then makes the ECO. The main branch has the threshold rule in its sources
+and no longer holds the ECO's patch, stages or configurations, so its `make signoff` builds neither release.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off.
@@ -143,8 +151,6 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog 13 or later, KLayout and Python 3.
 | `make shift-ir`, `make ir-maps` | the shift-mode IR map of each level, and the captioned pictures and table of every map (give `ENGINE_RUN` and `TOP_RUN`) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels and a check that loads each once (give `ENGINE_RUN` and `TOP_RUN`) |
 | `make test` | every bench run outside sign-off, and the bench at P = 6 to 10 |
-| `make eco-threshold` | the threshold ECO on the frozen routed databases: the patched copy of the sources, its synthesis, the cone's difference, the patched engine, its views and the top streamed with it (`make eco-threshold-bench` runs the new bench case on the frozen and the patched RTL) |
-| `make signoff-eco` | from a clean checkout: the frozen layouts, the new bench case, the ECO, `signoff` on `signoff/pcse_engine_threshold.toml` and `signoff/pcse_top_threshold.toml`, the project's checks on the ECO layouts and their hand-off views |
 | `tests/formal/pdr.sh` | property-directed reachability on the guards' harness, three tasks of up to 3 hours each; it fails while its tasks are undecided, and is not the proof |
 | `make formal` | the formal checks of the sequence guards: bounded, cover and mutant tasks with SymbiYosys, then the proof by `tests/formal/split.sh` (about 26 minutes on six CPUs) |
 
