@@ -61,7 +61,6 @@ what = "unread_input"
 names = ["din_last", "loc_last"]
 reason = "the engine counts the five locator beats and the 64 data beats; the top checks the last flags"
 
-
 # The strict comparison planted in the merge must fail the threshold_equal run
 [[fault]]
 patch = "tests/cases/strict_threshold.patch"
