@@ -56,3 +56,18 @@ set channel_y1 $north_y
 
 # SRAM column on the east side of the spine, pins (west edge in R0) facing the lane
 set sram_x [expr {$spine_x0 + $logic_lane}]
+
+# M5 strap pairs of the grid
+# Over the spine and the channel the pairs stand every 5.4 um. Each side margin has a pair of its own at
+# its inner side, next to the engines' keep-out. A pair at the die edge stood 0.05 um past the ends of the
+# west pins, over the inputs of the first column of port buffers, and its via stacks held the detailed
+# router at 59 to 175 violations for a dozen passes.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_first 5.7
+set m5_margin_inset 2.64
+set m5_pair_width [expr {2 * $m5_width + $m5_spacing}]
+set m5_pairs [expr {int(($die_width - $edge_margin - $m5_first + $m5_width / 2 - $m5_pair_width) / $m5_pitch) + 1}]
+set m5_west_offset [expr {$m5_margin_inset + $m5_width / 2}]
+set m5_east_offset [expr {$die_width - $m5_margin_inset - $m5_pair_width + $m5_width / 2}]

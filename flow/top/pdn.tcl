@@ -32,8 +32,17 @@ puts [format "pdn: M7 pairs every %.3f um from %.3f um" $m7_pitch $m7_offset]
 # them gave 3.7% of drop in the shift map of the spine's logic, and with M5 and M6 every 5.4 um, 2.086%.
 # M5 every 2.7 um took M3 and M4 tracks at its via stacks, and the spine's global route overflowed
 # 15 times as much at its fifth iteration. The grid leaves them off the engines.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset $m5_first -number_of_straps $m5_pairs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Feed the rows of each side margin from one M5 pair at the margin's inner side, clear of the pins
+foreach offset [list $m5_west_offset $m5_east_offset] {
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+    -offset $offset -number_of_straps 1
+}
+puts [format "pdn: M5 pairs every %.1f um from %.3f um (%d), margin pairs at %.3f and %.3f um" \
+  $m5_pitch $m5_first $m5_pairs $m5_west_offset $m5_east_offset]
 
 # M8 and M9 pairs every 7.2 um. Every 10.8 um, release 1.0 read 2.257% of VSS drop in the shift map at
 # the spine, where the nearest VSS bump stands about three times as far as the nearest VDD one. The two

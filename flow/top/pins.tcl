@@ -24,12 +24,26 @@ proc group_ports {block patterns} {
   return [lsort -dictionary $names]
 }
 
-# Place a group along one edge, one pin per step of tracks from a first track
-proc place_group {names tracks edge first step length die_width die_height} {
+# Place a group along one edge, one pin per step of tracks from a first track, passing over every track
+# that a blocked span reaches
+proc place_group {names tracks edge first step length die_width die_height {blocked {}}} {
   lassign $tracks layer offset pitch
   set track $first
   foreach name $names {
-    set along [expr {$offset + $track * $pitch}]
+    while 1 {
+      set along [expr {$offset + $track * $pitch}]
+      set free 1
+      foreach span $blocked {
+        lassign $span low high
+        if {$along + 0.012 > $low && $along - 0.012 < $high} {
+          set free 0
+        }
+      }
+      if {$free} {
+        break
+      }
+      incr track [expr {$step > 0 ? 1 : -1}]
+    }
     switch $edge {
       west {
         set location [list [expr {$length / 2}] $along]
@@ -75,10 +89,25 @@ set last [place_group $names $edge_tracks east $first $pin_pitch $pin_length $di
 puts [format "pins: dout_  %3d pins on the east edge up to y = %.3f um" [llength $names] $last]
 lappend placed {*}$names
 
+# Keep the south pins off the M5 straps that cross the south margin
+# A pin on M5 below a strap, or within the 0.072 um that the kit asks beside wide M5, can leave the
+# edge only by a jog of a few tenths of a micron, which the detailed router resolved last. A pin 0.096 um
+# from a strap also made the grid drop the strap's via stack to the south row (PDN-0195).
+set strap_clearance 0.12
+set strap_starts {}
+for {set pair 0} {$pair < $m5_pairs} {incr pair} {
+  lappend strap_starts [expr {$m5_first - $m5_width / 2 + $pair * $m5_pitch}]
+}
+lappend strap_starts [expr {$m5_west_offset - $m5_width / 2}] [expr {$m5_east_offset - $m5_width / 2}]
+set blocked {}
+foreach start $strap_starts {
+  lappend blocked [list [expr {$start - $strap_clearance}] [expr {$start + $m5_pair_width + $strap_clearance}]]
+}
+
 # Clock, reset and test pins on the south edge at the southwest corner, clk nearest the corner
 set names [list clk rst_n scan_clk0 scan_clk1 scan_clk2 scan_clk3 test_mode scan_en]
 lappend names {*}[group_ports $block {scan_in*}] {*}[group_ports $block {scan_out*}]
-set last [place_group $names $bottom_tracks south 20 $pin_pitch $pin_length $die_width $die_height]
+set last [place_group $names $bottom_tracks south 20 $pin_pitch $pin_length $die_width $die_height $blocked]
 puts [format "pins: test   %3d pins on the south edge up to x = %.3f um" [llength $names] $last]
 lappend placed {*}$names
 
