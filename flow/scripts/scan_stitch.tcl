@@ -87,29 +87,121 @@ if {$flop_count < 2 * $chains} {
   utl::error FLW 924 "scan_stitch: $flop_count flops for $chains chains"
 }
 
-# Order the flops in a serpentine over horizontal bands
-# Bands of 5 um keep neighbours in a chain close, and alternating the direction of each band keeps the
-# step from one band to the next short.
-set band [expr {5 * $dbu}]
-set banded {}
-foreach flop $flops {
-  lassign $flop inst x y
-  set row [expr {$y / $band}]
-  set key [expr {$row % 2 == 0 ? $x : -$x}]
-  lappend banded [list $row $key $inst]
-}
-set ordered {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] {
-  lappend ordered [lindex $entry 2]
+# Chain lengths, which differ by one at most
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend lengths [expr {$flop_count / $chains + ($chain < $flop_count % $chains ? 1 : 0)}]
 }
 
-# Cut the order into chains whose lengths differ by one at most
-set chain_lists {}
-set start 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set length [expr {$flop_count / $chains + ($chain < $flop_count % $chains ? 1 : 0)}]
-  lappend chain_lists [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
+# Find the partitions, whose own chains pass through this level
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm "scan_in\[0\]"] ne "NULL"} {
+    lappend partitions $inst
+  }
+}
+
+if {[llength $partitions] == 0} {
+  # Order the flops in a serpentine over horizontal bands
+  # Bands of 5 um keep neighbours in a chain close, and alternating the direction of each band keeps the
+  # step from one band to the next short.
+  set band [expr {5 * $dbu}]
+  set banded {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend banded [list $row $key $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] {
+    lappend ordered [lindex $entry 2]
+  }
+
+  # Cut the order into chains
+  set chain_lists {}
+  set start 0
+  foreach length $lengths {
+    lappend chain_lists [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+} else {
+  # Find the spine between the partition columns
+  set die [$block getDieArea]
+  set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set spine_x0 [$die xMin]
+  set spine_x1 [$die xMax]
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$box xMin] + [$box xMax] < 2 * $middle_x} {
+      set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+    } else {
+      set spine_x1 [expr {min($spine_x1, [$box xMin])}]
+    }
+  }
+
+  # Count flops outside the spine where the legalization will put them
+  # The channel fence later moves the logic that the global placement left in the margins, the channel or
+  # over a partition into the spine's free columns from the west, at its own height. In release 1.1 such
+  # flops landed 3 to 23 um inside the spine's west edge, so they are counted 10 um inside it.
+  set moved_x [expr {$spine_x0 + 10 * $dbu}]
+  set placed_flops {}
+  set moved 0
+  foreach flop $flops {
+    lassign $flop inst x y
+    if {$x < $spine_x0 || $x > $spine_x1} {
+      set x $moved_x
+      incr moved
+    }
+    lappend placed_flops [list $inst $x $y]
+  }
+  puts [format "scan_stitch: %d flops outside the spine counted at x = %.2f um" $moved [expr {double($moved_x) / $dbu}]]
+
+  # Give each chain a strip of the spine, out along its west half and back along its east half
+  # The chain ports stand together at one corner, so every chain then starts and ends at the spine's
+  # end nearest them, and no port net runs up the spine.
+  set by_x [lsort -integer -index 1 $placed_flops]
+  set chain_lists {}
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [lindex $lengths $chain]
+    set strip [lrange $by_x $start [expr {$start + $length - 1}]]
+    incr start $length
+    set half [expr {$length / 2}]
+    set outward [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set back [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set entries [concat $outward $back]
+
+    # Begin at the flop nearest the input port and end at the flop nearest the output port
+    set bit [lindex $chain_bits $chain]
+    foreach {port end} [list "scan_in\[$bit\]" first "scan_out\[$bit\]" last] {
+      set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set candidates [expr {$end eq "first" ? $entries : [lrange $entries 1 end]}]
+      set nearest ""
+      foreach entry $candidates {
+        lassign $entry inst x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $entry]
+        }
+      }
+      set entry [lindex $nearest 1]
+      set index [lsearch -exact $entries $entry]
+      set entries [lreplace $entries $index $index]
+      if {$end eq "first"} {
+        set entries [linsert $entries 0 $entry]
+      } else {
+        lappend entries $entry
+      }
+    }
+    set members {}
+    foreach entry $entries {
+      lappend members [lindex $entry 0]
+    }
+    lappend chain_lists $members
+  }
 }
 
 # Keep the reset synchronizer's first stage away from a chain's end
