@@ -20,7 +20,8 @@ ENGINE_FLOORPLAN_INPUTS = $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_synt
 	flow/engine/floorplan.mk flow/engine/core_size.tcl \
 	flow/engine/pins.tcl flow/engine/macros.tcl flow/engine/pdn.tcl flow/scripts/scan_swap.tcl
 ENGINE_GPL_INPUTS = $(ENGINE_STAMPS)/floorplan flow/engine/place.mk flow/scripts/scan_stitch.tcl
-ENGINE_PLACE_INPUTS = $(ENGINE_STAMPS)/gpl flow/engine/place.mk flow/engine/place_repair.tcl
+ENGINE_PLACE_INPUTS = $(ENGINE_STAMPS)/gpl flow/engine/place.mk flow/engine/place_repair.tcl \
+	flow/scripts/spares.tcl flow/engine/spare_plan.tcl
 ENGINE_CTS_INPUTS = $(ENGINE_STAMPS)/place flow/engine/cts.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
 	flow/engine/pre_cts.tcl flow/engine/sram_clock.tcl flow/engine/post_cts.tcl flow/engine/port_skew.tcl \
 	constraints/pcse_engine_flow.sdc

@@ -24,7 +24,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc flo
 	flow/scripts/scan_swap.tcl
 TOP_GPL_INPUTS = $(TOP_STAMPS)/floorplan flow/top/place.mk flow/scripts/scan_stitch.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/gpl flow/top/place.mk flow/top/channel.tcl flow/top/place_repair.tcl \
-	flow/top/geometry.tcl flow/top/channel_fence.tcl
+	flow/top/geometry.tcl flow/top/channel_fence.tcl flow/top/detail_place.tcl flow/scripts/spares.tcl \
+	flow/top/spare_plan.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place flow/top/cts.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
 	flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/open_fence.tcl flow/top/clock_balance.tcl flow/top/clock_trunk.tcl \
 	flow/top/clock_gates.tcl \

@@ -18,3 +18,7 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # so the slew margin is 25%.
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 15
+
+# Spare cells placed and fixed ahead of the detailed placement, so that the legalizer works around them
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_PLAN = $(ENGINE_FLOW)/spare_plan.tcl

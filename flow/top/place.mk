@@ -44,9 +44,12 @@ export PORT_INPUT_BUFFER = BUFx12f_ASAP7_75t_SL
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
-# Channel kept to repeaters at every legalization that the project's scripts run
-export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/channel_fence.tcl
+# Channel kept to repeaters at every legalization that the project's scripts run, and spare cells
+# placed and fixed outside it ahead of the detailed placement
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export CHANNEL_FENCE_TCL = $(TOP_FLOW)/channel_fence.tcl
+export SPARE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_PLAN = $(TOP_FLOW)/spare_plan.tcl
 
 # Room for the legalizer to take the cells moved out of the fenced region down the spine
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
