@@ -18,6 +18,7 @@ set allowed_orients {R0 MX MY R180}
 set slvt_limit 32.0
 set chain_limit 500
 set balance_limit 10.0
+set spare_margin 10.0
 
 set block [load_database pcse_engine $check_stage]
 set dbu [$block getDbUnitsPerMicron]
@@ -122,6 +123,9 @@ set scan_ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm get
 report_check scan-ports [expr {$chain_count ne "" && $scan_ports == $chain_count}] \
   "$scan_ports scan_in ports, NP = $chain_count in the package"
 check_chains $block pcse_engine $bits $chain_limit $balance_limit 0
+
+# Spare cells against the plan
+check_spares $block [file join $project_root flow engine spare_plan.tcl] $spare_margin
 
 # Routing layers: M1 to M6 for every shape, the supply included
 set max_routing_layer [flow_setting MAX_ROUTING_LAYER [file join $project_root flow engine config.mk]]

@@ -75,6 +75,9 @@ proc is_repeater {master_name} {
 proc is_physical {master_name} {
   return [regexp {^(FILLER|DECAP|TAPCELL)} $master_name]
 }
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
 
 # Cells and SLVT share
 # Cells are counted as the sign-off figure placed_cells counts them, without fill, decap, taps and
@@ -195,12 +198,14 @@ proc trace_chain {net limit} {
 # Each chain is traced from its scan_in port through SI pins to its scan_out port. Every flop must lie
 # on exactly one chain, no chain may pass the limit, and the longest may be at most 10% longer than
 # the shortest (longest <= 1.10 x shortest), which is the rule that the block-wide check also applies.
+# Spare flops are kept off the chains on purpose, so they are left out of the count and a chain that
+# passes one fails.
 proc check_chains {block design bits chain_limit balance_limit expected_stages} {
   set flops [dict create]
   set plain {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![is_flop $master_name]} {
+    if {![is_flop $master_name] || [is_spare $inst]} {
       continue
     }
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
@@ -228,6 +233,9 @@ proc check_chains {block design bits chain_limit balance_limit expected_stages} 
       set error "ends on $end"
     }
     foreach inst $members {
+      if {[is_spare $inst]} {
+        set error "passes the spare [$inst getName]"
+      }
       dict incr flops $inst
     }
     if {$error ne ""} {
@@ -365,4 +373,190 @@ proc check_layers {block top_layer supply_layer stage max_routing_layer} {
   report_check supply-layers [expr {$high_supply == 0}] "$high_supply supply shapes above $supply_layer"
   report_check pin-layer [expr {[llength $high_pins] == 0}] \
     "[llength $high_pins] pins above their layer limit [lrange $high_pins 0 2]"
+}
+
+# Spare cells against the level's plan
+# Each cluster is named spare_<region><number> and holds the plan's cells and one tie cell. The count must
+# match the plan by type and region, every input must sit on its own cluster's tie net with the outputs
+# open, the flops' clock pins included, every spare must be fixed, the gates and ties dont_touch, and each
+# cluster of a unit's region must lie within region_margin um of the box that holds the middle 80% of
+# that unit's instances.
+proc check_spares {block plan_file region_margin} {
+  if {![file exists $plan_file]} {
+    report_check spare-plan 0 "no spare plan $plan_file"
+    return
+  }
+  source $plan_file
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Expected cells by region and type
+  set expected [dict create]
+  foreach {region columns rows patterns} $spare_regions {
+    set clusters [expr {$columns * $rows}]
+    foreach {master_name count} $spare_cells {
+      dict set expected "$region $master_name" [expr {$clusters * $count}]
+    }
+    dict set expected "$region $spare_tie" $clusters
+  }
+
+  # Found cells by region and type, and the clusters' tie cells
+  set found [dict create]
+  set strangers {}
+  set spares {}
+  set ties [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^spare_([a-z]+)([0-9]+)_} $name -> region cluster] \
+      || ![dict exists $expected "$region $master_name"]} {
+      lappend strangers $name
+      continue
+    }
+    dict incr found "$region $master_name"
+    lappend spares [list $inst $region$cluster]
+    if {$master_name eq $spare_tie} {
+      dict set ties $region$cluster $inst
+    }
+  }
+  set wrong {}
+  dict for {key count} $expected {
+    set have [expr {[dict exists $found $key] ? [dict get $found $key] : 0}]
+    if {$have != $count} {
+      lappend wrong "$key $have of $count"
+    }
+  }
+  set summary {}
+  foreach {region columns rows patterns} $spare_regions {
+    set cells 0
+    dict for {key count} $found {
+      if {[lindex $key 0] eq $region} {
+        incr cells $count
+      }
+    }
+    lappend summary "$region $cells"
+  }
+  report_check spare-count [expr {[llength $wrong] == 0 && [llength $strangers] == 0}] \
+    "[llength $spares] spares ([join $summary {, }]), [llength $wrong] types off the plan [lrange $wrong 0 1],\
+    [llength $strangers] not in the plan [lrange $strangers 0 1]"
+  if {[llength $spares] == 0} {
+    foreach item {spare-ties spare-clocks spare-scan spare-fixed spare-regions} {
+      report_check $item 0 "no spares to check"
+    }
+    return
+  }
+
+  # Inputs on the cluster's own tie net, outputs open
+  set loose {}
+  set flops 0
+  set tied_clocks 0
+  set chained {}
+  foreach entry $spares {
+    lassign $entry inst cluster
+    if {[[$inst getMaster] getName] eq $spare_tie} {
+      continue
+    }
+    set tie [expr {[dict exists $ties $cluster] ? [dict get $ties $cluster] : "NULL"}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        set driver "NULL"
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+            }
+          }
+        }
+        if {$tie eq "NULL" || $driver ne $tie || [llength [$net getBTerms]] > 0} {
+          lappend loose "$pin not on its tie"
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          incr tied_clocks
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" \
+        && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        lappend loose "$pin drives [$net getName]"
+      }
+    }
+    if {[is_flop [[$inst getMaster] getName]]} {
+      incr flops
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+          lappend chained [$inst getName]
+        }
+      }
+    }
+  }
+  report_check spare-ties [expr {[llength $loose] == 0}] \
+    "[dict size $ties] tie cells, [llength $loose] spare pins off their tie or driving a net [lrange $loose 0 1]"
+  report_check spare-clocks [expr {$flops > 0 && $tied_clocks == $flops}] \
+    "$flops spare flops, $tied_clocks with the clock pin tied and off the clock tree"
+  report_check spare-scan [expr {$flops > 0 && [llength $chained] == 0}] \
+    "$flops spare flops, [llength $chained] whose output feeds a net such as a scan chain [lrange $chained 0 1]"
+
+  # Fixed, with dont_touch on all but the flops
+  set loose {}
+  foreach entry $spares {
+    set inst [lindex $entry 0]
+    set flop [is_flop [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend loose "[$inst getName] [$inst getPlacementStatus]"
+    } elseif {!$flop && ![$inst isDoNotTouch]} {
+      lappend loose "[$inst getName] without dont_touch"
+    } elseif {$flop && [$inst isDoNotTouch]} {
+      lappend loose "[$inst getName] dont_touch"
+    }
+  }
+  report_check spare-fixed [expr {[llength $loose] == 0}] \
+    "[llength $spares] spares, [llength $loose] not fixed or with the wrong dont_touch [lrange $loose 0 1]"
+
+  # Clusters of a unit's region beside that unit
+  set margin [expr {round($region_margin * $dbu)}]
+  set far {}
+  set named 0
+  foreach {region columns rows patterns} $spare_regions {
+    if {$patterns eq {}} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          set box [$inst getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+          break
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      lappend far "no instance finds the $region region"
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set low [expr {[llength $xs] / 10}]
+    set high [expr {[llength $xs] - 1 - [llength $xs] / 10}]
+    set x0 [expr {[lindex $xs $low] - $margin}]
+    set x1 [expr {[lindex $xs $high] + $margin}]
+    set y0 [expr {[lindex $ys $low] - $margin}]
+    set y1 [expr {[lindex $ys $high] + $margin}]
+    dict for {cluster tie} $ties {
+      if {![string match $region\[0-9\]* $cluster]} {
+        continue
+      }
+      incr named
+      lassign [$tie getLocation] x y
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        lappend far [format "%s at (%.1f, %.1f) um" $cluster [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+  }
+  report_check spare-regions [expr {[llength $far] == 0 && $named > 0}] \
+    "$named clusters of named regions, [llength $far] more than $region_margin um from their unit [lrange $far 0 1]"
 }

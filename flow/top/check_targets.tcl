@@ -18,6 +18,7 @@ set legal_orients {R0 MX MY R180}
 set slvt_limit 32.0
 set chain_limit 500
 set balance_limit 10.0
+set spare_margin 10.0
 
 set block [load_database pcse_top $check_stage]
 set dbu [$block getDbUnitsPerMicron]
@@ -255,6 +256,9 @@ for {set bit [expr {4 * $engine_chains}]} {$bit < 4 * $engine_chains + $top_chai
   lappend bits $bit
 }
 check_chains $block pcse_top $bits $chain_limit $balance_limit 1
+
+# Spare cells against the plan
+check_spares $block [file join $project_root flow top spare_plan.tcl] $spare_margin
 
 # Routing layers: signals on M1 to M7, and M8 and M9 for the supply only
 set max_routing_layer [flow_setting MAX_ROUTING_LAYER [file join $project_root flow top config.mk]]
