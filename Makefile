@@ -123,6 +123,12 @@ engine-image: engine-place
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(ENGINE_RESULTS)/3_place.odb IMAGE_FILE=runs/img/pcse_engine_place.png \
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/scripts/layout_image.tcl
 
+# Picture of the placed engine with its spare cells
+.PHONY: engine-spare-image
+engine-spare-image: engine-place
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(ENGINE_RESULTS)/3_place.odb IMAGE_FILE=runs/img/pcse_engine_spares.png \
+		openroad -gui -exit -no_splash -threads $(NUM_CORES) flow/scripts/spare_image.tcl
+
 include flow/top.mk
 include flow/handoff.mk
 

@@ -122,6 +122,12 @@ top-image: top-place
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(abspath runs/img/pcse_top_place.png) \
 	$(call top_orfs,run OR_ARGS=-gui RUN_SCRIPT=$(abspath flow/top/image.tcl) RUN_LOG_NAME_STEM=3_image)
 
+# Picture of the placed top with its spare cells
+.PHONY: top-spare-image
+top-spare-image: top-place
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=runs/img/pcse_top_spares.png \
+		openroad -gui -exit -no_splash -threads $(NUM_CORES) flow/scripts/spare_image.tcl
+
 # Picture of the routed top, with the upper layers only
 top-final-image: top-final
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=runs/img/pcse_top_final.png IMAGE_ODB=$(TOP_RESULTS)/6_final.odb \
