@@ -528,6 +528,185 @@ one full period between the last shift and the capture pulse, and again between 
 next shift, and ``scan_en`` changes only in those periods. The clock multiplexers then switch while their
 inputs are low. The steps are given in the interface specification, section Test ports.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change of the logic can be made in the metal layers alone.
+The spares stand in clusters, and each cluster holds the cells below with one ``TIELOx1_ASAP7_75t_L`` that
+ties every input low, the flops' data and clock pins included. Every output is left open. All cells are
+kit cells that the flow already maps to, none of them is on the flow's dont-use list, and the flop is
+``DFFHQNx1``, the flop type of the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - cell
+     - engine
+     - top
+     - logic that a change most often needs it for
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 2 each
+     - flags, enables and any small function
+   * - ``INVx1``
+     - 2
+     - 2
+     - polarity, and a constant 1 from its tied input
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - 1 each
+     - count carries, set and clear terms
+   * - ``AO22x1``
+     - 1
+     - 2
+     - a two-way multiplexer with its select and the inverse
+   * - ``AOI22x1``
+     - 1
+     - 1
+     - comparisons and inverted multiplexing
+   * - ``XOR2x2``
+     - 2
+     - 1
+     - the data path's XOR and bitwise equality
+   * - ``BUFx2``
+     - 1
+     - 1
+     - a long new connection or a hold fix
+   * - ``DFFHQNx1``
+     - 2
+     - 2
+     - small state (a flag, a count bit or a pipeline stage)
+
+The changes that a block like this sees after sign-off touch flags and counts, comparisons against
+thresholds, the steering of the data and small state, so the mix follows them. The top's logic is control
+and steering with almost no XOR (73 XOR and XNOR cells of 17,062), so its cluster trades an XOR for a second
+multiplexer. A cluster is 7.1 um of cells in the engine and 7.0 um at the top, laid out in two rows of
+about 3.6 um (1.9 um2).
+
+Count
+~~~~~
+
+The count is about 1% of each level's logic. The placed layouts of release 1.1 hold 30,166 cells in the
+engine and 17,062 at the top, without taps and fill. The one change of the logic since sign-off, the
+threshold rule of release 1.2, added 68 cells and removed 30 in one comparison of the merge. The spares
+should therefore hold a change of that size near each unit that is likely to change, and a few more
+anywhere, at an area that leaves the utilization within its band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 14 20 20
+
+   * - level
+     - placed cells, release 1.1
+     - clusters
+     - spare gates
+     - share of the placed cells
+     - area with the ties
+   * - ``pcse_engine``
+     - 30,166
+     - 20
+     - 300
+     - 1.0%
+     - 38.5 um2, 0.22% of the core
+   * - ``pcse_top``
+     - 17,062
+     - 11
+     - 165
+     - 1.0%
+     - 20.8 um2 in the spine
+
+The engine's 90 gates over the merge exceed the 68 cells of the threshold change, and its utilization at
+placement rises by 0.2 points, which leaves the final figure inside the 46% band of one point. The die of
+neither level changes, because the engine's core is sized from the synthesized netlist and the top's die
+from the engine's abstract.
+
+Placement
+~~~~~~~~~
+
+``flow/scripts/spares.tcl`` places the clusters in the placement stage, after global placement, scan
+stitching and the placement repairs, and just ahead of the detailed placement. Each level's table
+(``flow/engine/spare_plan.tcl`` and ``flow/top/spare_plan.tcl``) gives the cluster and its regions. A
+region without instance names is the box of the level's own logic (at the top, the spine). A named region
+is the box that holds the middle 80% of the instances whose names match, so that a few cells pulled away by
+their loads don't stretch it. The clusters of a region stand on a regular grid over its box, one at the
+centre of each grid cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 46 12 14
+
+   * - level
+     - region
+     - found by
+     - grid
+     - spare gates
+   * - ``pcse_engine``
+     - ``core``
+     - every placed cell of the engine
+     - 4 x 3
+     - 180
+   * - ``pcse_engine``
+     - ``merge``
+     - every instance of ``u_merge``
+     - 3 x 2
+     - 90
+   * - ``pcse_engine``
+     - ``sbuf``
+     - the sector buffer's state, beat, pointer and buffer registers
+     - 1 x 2
+     - 30
+   * - ``pcse_top``
+     - ``core``
+     - every placed cell of the spine
+     - 1 x 5
+     - 75
+   * - ``pcse_top``
+     - ``intake``
+     - the intake's enable mask and packet decode registers
+     - 1 x 2
+     - 30
+   * - ``pcse_top``
+     - ``dispatch``
+     - the dispatcher's state, FIFO pointers and valid registers
+     - 1 x 2
+     - 30
+   * - ``pcse_top``
+     - ``egress``
+     - the egress arbiter's grant, wait and valid registers
+     - 2 x 1
+     - 30
+
+Each cluster goes to the free window of two rows nearest its grid point, on the site grid. A window is
+free when no tap, macro or macro keep-out, fixed cell, blockage or fenced region (the top's channel and
+margins) touches it, and no other cluster holds it. Grid points over an SRAM move to the nearest rows
+beside it, which puts two of the engine's core clusters between the SRAM columns with the buffer's control
+and three of the top's in the spine's logic lane. The spares are fixed (FIRM) before the detailed placement,
+so that the legalizer moves the other cells around them. The gates and ties are dont_touch, so that no
+repair resizes, buffers or removes them. The flops stay free, because the tree builder stops on a dont_touch
+flop, and no repair reaches them, since their clocks are tied and their outputs open. The ECO scripts lock
+and free only cells that are PLACED, so they never move a spare. Every spare is named ``spare_`` followed
+by its region and cluster number (``spare_merge3_nand2x1_2``), its tie cell ``spare_merge3_tie`` and the
+tie net ``spare_merge3_low``.
+
+The spare flops have no scan input and are never stitched, so no chain holds one. Their clock pins are on
+the tie net, not on the clock tree, and the tree builder sees the same sinks as without spares.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change takes the nearest spare of the right kind, cuts its inputs from the tie net and joins
+them to the signals that the new logic needs, and joins its output to the load. A new flop gets its clock
+from the nearest leaf of the clock tree, which is the net of the leaf buffer that clocks the registers
+around it, so that its arrival matches its neighbours'. An input that must stay at 0 keeps the tie net, and
+a constant 1 is the output of a spare inverter, whose input is tied low. A spare flop that enters the
+logic is on no scan chain, so scan test does not reach it.
+
+The placement stage reports the clusters by region and type in its log (lines that begin with
+``spares:``), and the floorplan and target checks hold every level to this plan: the count by type and
+region, every input and clock pin on its cluster's tie, outputs open, no spare on a scan chain, the
+placement status and dont_touch, and each cluster of a named region within 10 um of that region's box.
+
 Power
 -----
 
