@@ -48,11 +48,17 @@ if {$clocks ne "propagated"} {
 # arrival up to date first.
 worst_slack -max
 set sink_total 0
+set spare_sinks 0
 set unclocked {}
 foreach clock_name $expected {
   set sinks($clock_name) {}
 }
 foreach pin [all_registers -clock_pins] {
+  # Skip the spare flops, whose clock pins stay tied until a metal change uses them
+  if {[regexp {(^|/)spare_[a-z]+[0-9]+_} [get_full_name $pin]]} {
+    incr spare_sinks
+    continue
+  }
   incr sink_total
   set pin_name [get_full_name $pin]
   set edge [active_edge $pin]
@@ -89,7 +95,7 @@ foreach pin [all_registers -clock_pins] {
     }
   }
 }
-puts "clock: $sink_total register and SRAM clock pins"
+puts "clock: $sink_total register and SRAM clock pins, $spare_sinks spare flops with tied clocks left out"
 
 # Stop on sinks without a propagated clock
 if {[llength $unclocked] > 0} {

@@ -560,8 +560,17 @@ def main():
         chains.append((bit, [] if error else flops, hops, error))
 
     # Find flops that are on no chain, or that are not scan flops
+    # Spare flops are plain flops kept off the chains until a metal change uses them, so they are counted
+    # apart. The floorplan and target checks hold them to their tie cells.
     unchained = [key for key in design.all_flops() if key not in reached]
-    plain = list(design.all_flops(kind="plain_flop"))
+    plain = []
+    spares = 0
+    for key in design.all_flops(kind="plain_flop"):
+        if design.hierarchical_name(*key)[-1].lstrip("\\").startswith("spare_"):
+            spares += 1
+        else:
+            plain.append(key)
+    print(f"chains: {spares} spare flops left off the chains", flush=True)
     problems = []
     if unchained:
         names = ", ".join(design.display(key) for key in unchained[:3])

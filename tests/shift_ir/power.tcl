@@ -175,8 +175,14 @@ if {[llength $wrong] > 0} {
 puts "shift_ir: activity origins $origins"
 set registers 0
 set unclocked {}
+set spares 0
 set clock_density [expr {2.0 / ($period_ns * 1e-9)}]
 foreach pin [sta::all_registers -clock_pins] {
+  # Skip the spare flops, whose clock pins stay tied until a metal change uses them
+  if {[regexp {(^|/)spare_[a-z]+[0-9]+_} [get_full_name $pin]]} {
+    incr spares
+    continue
+  }
   incr registers
   lassign [get_property $pin activity] density duty origin
   if {abs($density - $clock_density) > 0.01 * $clock_density} {
@@ -186,7 +192,7 @@ foreach pin [sta::all_registers -clock_pins] {
 if {[llength $unclocked] > 0} {
   error "shift_ir: [llength $unclocked] of $registers register clock pins have no clock, first [lindex $unclocked 0]"
 }
-puts "shift_ir: all $registers register clock pins toggle twice a shift cycle"
+puts "shift_ir: all $registers register clock pins toggle twice a shift cycle, $spares spare flops with tied clocks left out"
 
 # Compute each instance's power
 # Taps and fill have no Liberty and no signal pins, and are left out.
