@@ -43,3 +43,6 @@ rebuild_3b108b1,pcse_engine,signoff,17.2,0.0,11.2,0,0,5159,34589,45.9,release 1.
 rebuild_3b108b1,pcse_top,signoff,47.3,0.0,11.3,0,0,3188,21907,,release 1.1 (3b108b1) in the same run: SIGNOFF PASS (31 passed; record against e082fed passed); every project step passed; GDS equal to e082fed's (strmcmp); 3 h 53 min for the whole run
 eco_threshold_31fa25e,pcse_engine,signoff,16.8,0.0,11.2,0,0,5163,34627,45.9,release 1.2 (31fa25e) by make signoff-eco from a fresh clone at 8 threads without SIGNOFF_RECORD: frozen engine DEF netlist and GDS equal to release 1.1's; ECO 68 added 30 removed 0 moved 219 nets rerouted; DEF and netlist byte-equal to the trial's; SIGNOFF PASS pcse_engine_threshold (31 passed; record against the trial passed)
 eco_threshold_31fa25e,pcse_top,signoff,47.3,0.0,11.3,0,0,3188,21907,,release 1.2 (31fa25e) in the same run: frozen top database DEF and netlist byte-equal to release 1.1's; SIGNOFF PASS pcse_top_threshold (32 passed; record against the trial passed); every project step passed; 4 h 7 min for the whole run
+spares_trial,pcse_engine,place,43.4,0.0,,,,4870,30467,43.7,320 spare cells in 20 clusters fixed before detailed placement; the same global placement without spares read +42.1 ps; RTL carries the threshold rule of the merge
+spares_trial,pcse_top,place,61.4,0.0,31.5,,,2917,24452,84.6,176 spare cells in 11 clusters on the release 1.1 engine views; cells count taps; no logic cell in the channel
+spares_trial,pcse_engine,signoff,54.4,0.0,9.1,0,0,5180,34619,46.0,SIGNOFF FAIL (25 passed; coverage and mutants on the bench's old threshold rule; clocks one pin at 65.9 ps over 60 ps at TT; record against release 1.1); no check failed on a spare
