@@ -43,7 +43,8 @@ proc top_mean {} {
   set sum 0.0
   set count 0
   foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock == 1"] {
-    if {[string match u_engine* [get_full_name $pin]]} {
+    # Leave out the spare flops, whose clock pins are tied and have no arrival
+    if {[string match u_engine* [get_full_name $pin]] || [regexp {^spare_[a-z]+[0-9]+_} [get_full_name $pin]]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
