@@ -690,7 +690,10 @@ by its region and cluster number (``spare_merge3_nand2x1_2``), its tie cell ``sp
 tie net ``spare_merge3_low``.
 
 The spare flops have no scan input and are never stitched, so no chain holds one. Their clock pins are on
-the tie net, not on the clock tree, and the tree builder sees the same sinks as without spares.
+the tie net, not on the clock tree, and the tree builder sees the same sinks as without spares. Because a
+tied clock has no arrival, every script that reads the registers' clock arrivals (the top's clock balance,
+the clock tree script and the shift IR map) or their chains (the scan shift simulation) leaves the spare
+flops out and counts them.
 
 Using a spare
 ~~~~~~~~~~~~~

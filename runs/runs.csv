@@ -46,3 +46,4 @@ eco_threshold_31fa25e,pcse_top,signoff,47.3,0.0,11.3,0,0,3188,21907,,release 1.2
 spares_trial,pcse_engine,place,43.4,0.0,,,,4870,30467,43.7,320 spare cells in 20 clusters fixed before detailed placement; the same global placement without spares read +42.1 ps; RTL carries the threshold rule of the merge
 spares_trial,pcse_top,place,61.4,0.0,31.5,,,2917,24452,84.6,176 spare cells in 11 clusters on the release 1.1 engine views; cells count taps; no logic cell in the channel
 spares_trial,pcse_engine,signoff,54.4,0.0,9.1,0,0,5180,34619,46.0,SIGNOFF FAIL (25 passed; coverage and mutants on the bench's old threshold rule; clocks one pin at 65.9 ps over 60 ps at TT; record against release 1.1); no check failed on a spare
+spares_trial,pcse_top,grt,,,,0,,,,,global route with 176 spares on the release 1.1 engine views after the clock balance fix; the first tree stage had stopped at RSZ-0060 with the spare flops' missing arrival in the top's mean

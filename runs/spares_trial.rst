@@ -223,6 +223,43 @@ databases, which have no spares, with six items each::
 
 ``make engine-targets`` failed the same way on release 1.1's final engine.
 
+Top through the global route
+----------------------------
+
+The top then ran through the clock tree and the global route (``make top-grt``) on the same engine views,
+to take the spares through the steps after placement. Its first tree stage failed::
+
+    clock_balance: engine tree 201.8 ps, engines' registers 482.1 ps, top's -inf ps
+    clock_balance: step 20, engines' registers 482.1 ps, top's -inf ps
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The clock balance script compares the mean clock arrival of the top's registers with the engines'. The spare
+flops, whose clocks are tied, have no arrival, which the script read as minus infinity, so it put twenty
+delay buffers on the engines' branches. The setup repair then found 923 failing endpoints, and the hold
+repair stopped at 5,062 buffers. The script now leaves the spare flops out of the mean (commit da42627).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, tree and global route
+     - release 1.1
+     - spares, balance fixed
+   * - top's register mean, engines' mean
+     - 476.3 ps, 482.0 ps
+     - 476.1 ps, 482.1 ps
+   * - tree stage repair
+     - 8 setup and 1,729 hold endpoints, 3,968 hold buffers
+     - 8 setup and 1,740 hold endpoints, 3,969 hold buffers
+   * - repeaters of the slew script after the global route
+     - 3
+     - 4
+   * - global route overflow, wire length
+     - 0, 402,543 um
+     - 0, 401,785 um
+
+The 176 spares of the top have the same masters, places, status and dont_touch after the tree and the
+global route as at placement.
+
 Final engine
 ------------
 
@@ -285,7 +322,7 @@ left out), and so did its shift IR map.
 What was not run
 ----------------
 
-The top was not routed or signed off with spares, and it was placed against release 1.1's engine views, not
-against this engine. Flat timing, the clock tree script and the block's scan shift simulation need both
+The top's detailed route, ECO, final stage and sign-off were not run with spares, and the top was placed
+against release 1.1's engine views, not against this engine. Flat timing, the clock tree script and the block's scan shift simulation need both
 levels' final layouts and did not run, so the clock tree script's change for spare flops is untested. The
 DRC of sign-off ran on a sample of 39 of the engine's 192 windows.
