@@ -511,7 +511,10 @@ Scan and test
 Every register is a scan flop. Chains stay inside one engine or the top, hold at most 500 flops, and are
 balanced within 10% over the whole block. The flow maps to ``DFFHQNx1``, swaps to ``SDFHx1`` with an odb
 script after the floorplan, and stitches by location after global placement. ``SDFHx1`` has only QN, so the
-chains invert. No chain ends on the first stage of a synchronizer.
+chains invert. No chain ends on the first stage of a synchronizer. An engine's chains are cut from one
+serpentine over 5 um bands. The top's chain ports stand together at the southwest corner, so each of its
+chains takes a strip of the spine, runs north along the strip's west half and back along its east half, and
+starts and ends at the flops nearest its ports.
 
 Shift runs in four groups whose rising edges are a quarter of the 5 ns shift period apart. Shift group g is
 ``u_engine<g>``, and group 0 also holds the top's registers. An engine has ``NP`` chains and the top has
@@ -716,7 +719,9 @@ Power
 An engine's grid uses M1 and M2 rails, M5 and M6 straps, and pins on M6. The SRAMs' M4 pins are strapped by
 M5. The top adds M7 straps that land on the engines' M6 straps, and an M8 and M9 mesh whose strap widths are
 sized from a trial IR run of the top. Beside the engines, where the top's own cells stand, M5 and M6 straps
-5.4 um apart feed the rails between the M7 pairs, which are 11.5 um apart.
+5.4 um apart feed the rails between the M7 pairs, which are 11.5 um apart. Each side margin has one M5 pair
+of its own at its inner side, 2.64 um from the die edge, so that the pins and the port buffers beside them
+stand clear of its via stacks. The south pins keep 0.12 um from every M5 strap.
 
 In an engine the M5 pairs are 2.7 um apart. The rails are 18 nm wide, so a rail that runs on past its last
 strap pair, where rows end at an SRAM's keep-out, is fed from one side only, and a large clock buffer there

@@ -47,3 +47,4 @@ spares_trial,pcse_engine,place,43.4,0.0,,,,4870,30467,43.7,320 spare cells in 20
 spares_trial,pcse_top,place,61.4,0.0,31.5,,,2917,24452,84.6,176 spare cells in 11 clusters on the release 1.1 engine views; cells count taps; no logic cell in the channel
 spares_trial,pcse_engine,signoff,54.4,0.0,9.1,0,0,5180,34619,46.0,SIGNOFF FAIL (25 passed; coverage and mutants on the bench's old threshold rule; clocks one pin at 65.9 ps over 60 ps at TT; record against release 1.1); no check failed on a spare
 spares_trial,pcse_top,grt,,,,0,,,,,global route with 176 spares on the release 1.1 engine views after the clock balance fix; the first tree stage had stopped at RSZ-0060 with the spare flops' missing arrival in the top's mean
+top_route_scan,pcse_top,final,62.1,0.0,9.0,0,0,3175,21797,,release 1.1 engine views at 6 threads: M5 pair of each side margin at its inner side and south pins 0.12 um off every M5 strap; top chains in spine strips from their corner ports; detailed route 0 violations at iteration 26 with none at the die edges (release 1.1: 59 to 175 for a dozen iterations); top chains worst slew 210 ps routed (277 ps); routing DRC LVS slack clocks electrical passed in a partial sign-off; top worst slew 0.292 ns on an intake net; IR with engine current not run

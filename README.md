@@ -122,9 +122,13 @@ Open:
   was not tried.
 - Later resets and test mode are outside the guards' proof, and `tests/formal/pdr.sh`, which runs ABC's
   pdr on the harness, still fails on its two undecided tasks; it was not run on the present invariant set.
-- The top's detailed route takes about 90 minutes at 8 threads and stays between 59 and 175 violations for
-  about a dozen iterations, at the west edge's pin nets and the VSS via stacks of the M5 strap at
-  x = 0.3 um. Moving that strap is a floorplan change that has not been tried.
+- After release 1.2 the top's grid gives each side margin its own M5 pair at the margin's inner side, and
+  the top's own chains run out and back from their corner ports (`runs/top_route_scan.rst`). A trial on
+  release 1.1's engine routed with no violation at the die edges, where release 1.1 stayed between 59 and
+  175 for about a dozen iterations, and the worst slew on the top's chains fell from 277 to 210 ps. The
+  router still took 26 iterations, on the clock multiplexers at the block center and one engine pin, and
+  the top's worst slew (292 ps) is now on an intake net. The trial passed routing, DRC, LVS, timing, clocks
+  and electrical checks; the rest of sign-off and the drop with the engines' current were not run on it.
 
 ## Rebuilding a release
 
