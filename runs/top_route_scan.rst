@@ -267,7 +267,8 @@ not run, because this build holds no sign-off report of the engine. A second run
 after ``--only power,ir`` on release 1.1's engine build, passed both, but it counted 0.43 mW of macro power
 against 109.2 mW in release 1.2's sign-off, so the engines' own current was left out, and its drop
 (1.162% on ``VDD`` at ``clkload0`` in the spine, 1.035% on ``VSS`` beside ``u_engine2``'s clock pin) is
-the top's own cells alone. Neither worst point lies in a margin, where the grid changed.
+the top's own cells alone. Given release 1.2's engine report (``-D engine_judged=...``), it counted the
+same. Neither worst point lies in a margin, where the grid changed.
 
 .. list-table::
    :header-rows: 1
