@@ -60,8 +60,8 @@ Release 1.1's detailed router fell to 135 violations by its fourth iteration and
 The cause is the first M5 strap pair of the grid. With the pitch of 5.4 um from x = 0.3 um, that pair was the
 only one in the west margin and stood at the die edge: ``VSS`` at x = 0.24 to 0.36 um and ``VDD`` at 0.432 to
 0.552 um, with an M2 to M5 via stack on every rail of its net. The west pins are M4 shapes from x = 0 to
-0.192 um, so each pin ended 0.048 um short of the ``VSS`` stacks, whose M4 pads (0.104 x 0.024 um) block the
-pin's own track and its neighbours at every ``VSS`` rail. The first column of port buffers stood at
+0.192 um, so each pin ended 0.048 um short of the ``VSS`` stacks, whose M4 pads (0.104 x 0.024 um, off the
+track grid by 6 nm) block two M4 tracks at every ``VSS`` rail. The first column of port buffers stood at
 x = 0.324 um, so their inputs lay under the same pair. About one pin in five had to leave its track within
 those 0.048 um. At the south edge, the pins of ``scan_in[40]`` to ``scan_in[44]`` stood under or beside the
 M5 pair at x = 5.64 to 5.952 um, where they could not run north on their own tracks. The same pins also made
