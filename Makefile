@@ -23,7 +23,8 @@ ENGINE_GPL_INPUTS = $(ENGINE_STAMPS)/floorplan flow/engine/place.mk flow/scripts
 ENGINE_PLACE_INPUTS = $(ENGINE_STAMPS)/gpl flow/engine/place.mk flow/engine/place_repair.tcl \
 	flow/scripts/spares.tcl flow/engine/spare_plan.tcl
 ENGINE_CTS_INPUTS = $(ENGINE_STAMPS)/place flow/engine/cts.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
-	flow/engine/pre_cts.tcl flow/engine/sram_clock.tcl flow/engine/post_cts.tcl flow/engine/port_skew.tcl \
+	flow/engine/pre_cts.tcl flow/engine/sram_clock.tcl flow/engine/post_cts.tcl flow/engine/leaf_reach.tcl \
+	flow/engine/port_skew.tcl \
 	constraints/pcse_engine_flow.sdc
 ENGINE_GRT_INPUTS = $(ENGINE_STAMPS)/cts flow/engine/route.mk
 ENGINE_ROUTE_INPUTS = $(ENGINE_STAMPS)/grt

@@ -30,6 +30,10 @@ export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_R
 # Clock gate of the XOR array
 export ARRAY_CLOCK_GATE = ICGx4_ASAP7_75t_SL
 
+# Registers beyond 25 um of their leaf buffer get a buffer beside them (leaf_reach.tcl)
+export LEAF_REACH = 25
+export LEAF_REACH_BUFFER = BUFx4_ASAP7_75t_SL
+
 # Port registers held within 20 ps of their mean after the tree, against the 45.5 ps of their budgets
 export PORT_SKEW_TARGET = 20
 export PORT_SKEW_BUFFER = BUFx12_ASAP7_75t_SL
