@@ -463,7 +463,11 @@ because the kit allows only rectangles on M2 to M7 and a double-width wire meeti
 enclosure is not one. The router takes the top's clock nets on M5 to M7, one layer lower at the bottom than
 the trunk's planned M6 and M7. In an engine, each SRAM's
 clock gate is moved beside the SRAM's clock pin and sized to x4 before the tree (``flow/engine/sram_clock.tcl``),
-because the tree builder leaves a gated net with one sink unbuffered.
+because the tree builder leaves a gated net with one sink unbuffered. The tree builder also clusters an
+isolated register, such as one between the SRAM columns, with the nearest group of sinks, which can leave
+it 30 um from its leaf buffer with a clock slew over the 60 ps limit. After the engine's tree, a register
+more than 25 um from its leaf buffer therefore gets a buffer beside it, driven from the leaf buffer's input
+net so that it passes as many buffers as its neighbours (``flow/engine/leaf_reach.tcl``).
 
 Reset
 ~~~~~
@@ -737,8 +741,9 @@ sites. With every 16 um pad on the die, the derived 379.94 x 251.64 um die takes
 35 um apart, inside the 50 um pitch. The IR sources, and the M8 and M9 strap sizing, use the real bump
 sites. Each source is a set of points on the M9 straps under the bump's pad, not one point a bump. The M9
 straps come in pairs every 7.2 um, so every pad covers a strap of each rail. The top's floorplan writes
-the sources (``make top-bumps``), and the sign-off configuration of the top includes them. No IR run has
-used them yet.
+the sources (``make top-bumps``), and the sign-off configuration of the top includes them. The top's
+sign-off drop check and the shift map feed the grid at these points only (150 for ``VDD`` and 120 for
+``VSS`` in the release 1.2 run, eco_threshold_31fa25e).
 
 .. list-table::
    :header-rows: 1

@@ -47,8 +47,27 @@ and wires are unchanged ([frozen] checks of both levels). Every project check pa
 and the hand-off views of that run were loaded once. `signoff run --release` passed on both ECO
 configurations of the release build.
 
-`make ci` from a fresh clone of 0c0fdc1, with an empty `HOME`, gave 12 passed, 0 failed in 14.9 minutes
-(`.ci/run`); the commits after it change documents only. `make formal` is not part of CI.
+**Release 1.3 is in progress on main and not yet signed off.** It is a full-layer respin of both levels:
+- The threshold rule of release 1.2 is in the sources. `rtl/` equals the locked RTL, `threshold_equal`
+  joins the engine's bench list and runs at the top as an extra bench, and the strict comparison, planted
+  as a fault, fails the engine's bench (`tests/cases/strict_threshold.patch`).
+- Spare cells stand in both levels for metal-only changes: 320 in 20 clusters in the engine and 176 in 11
+  at the top, with the prefix `spare_`, as the plan's section Spare cells derives them
+  (`runs/spares_trial.rst`). The floorplan and target checks hold them to the plan.
+- The top's side margins have their own M5 strap pairs clear of the pins, and the top's chains run out and
+  back from their corner ports (`runs/top_route_scan.rst`).
+- In the engine, a register far from its leaf buffer gets a buffer of its own, which fixed a clock slew
+  miss that the new placement brought (`runs/respin_engine.rst`).
+
+The engine of main (commit b66968c, run respin_engine_3) passed every sign-off check but the record,
+whose setup slack (+45.1 ps) lies beyond 2% of the period from release 1.1's recorded +17.2 ps, so the
+record is renewed from the release candidate's build. The top has been routed and partly signed off only in
+a trial on release 1.1's engine views. The release run of release 1.3, one
+`make signoff` from a fresh clone of its commit, has not been made, so the figures below are still those
+of releases 1.1 and 1.2.
+
+`make ci` from a fresh clone of b66968c, with an empty `HOME`, gave 12 passed, 0 failed in 14.8 minutes
+(`.ci/run`). `make formal` is not part of CI.
 
 The table gives the base design's figures, from the release 1.1 run (rebuild_3b108b1), unless its row names
 another run. Release 1.2 changes only the figures in the second table.
@@ -117,6 +136,11 @@ and every data and configuration behaviour left free. It rests on Yices alone: o
 Z3, 10 passed and 3 timed out at 600 s.
 
 Open:
+- Release 1.3: the top of main on the respin engine, its sign-off and the project's checks on both levels
+  (four-state, targets, scan shift simulation, flat timing, clock tree, shift IR, hand-off), the renewed
+  record in `runs/signoff.csv`, the release run from a fresh clone with `signoff run --release` on both
+  levels, its hand-off views, and the documents from that build (this table, the plan's power table, the
+  exit criteria and the review table).
 - The ECO's detailed router changed the wiring of 73 nets beyond the 146 that the patch touches, clock
   nets among them, which raised the latest engine register's clock arrival by 2.1 ps. Holding those wires
   was not tried.
