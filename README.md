@@ -62,7 +62,10 @@ configurations of the release build.
 The engine of main (commit b66968c, run respin_engine_3) passed every sign-off check but the record,
 whose setup slack (+45.1 ps) lies beyond 2% of the period from release 1.1's recorded +17.2 ps, so the
 record is renewed from the release candidate's build. The top has been routed and partly signed off only in
-a trial on release 1.1's engine views. The release run of release 1.3, one
+a trial on release 1.1's engine views. Built on the respin engine with all three changes (run
+respin_top_1, `runs/respin_top.rst`), the top misses setup by 123 ps at global route, on the path from
+`din_valid` to the intake's input slice, whose net detours through repeaters left at the west edge after
+the channel fence moved its logic into the spine. That must be mended before the top is signed off. The release run of release 1.3, one
 `make signoff` from a fresh clone of its commit, has not been made, so the figures below are still those
 of releases 1.1 and 1.2.
 
