@@ -50,11 +50,45 @@ since the engine's new timing views steer the timing-driven placer: the fence mo
 spine here, against 1,129 in release 1.1 and 1,302 in the route trial, and the placement's repair already
 ended at +0.3 ps on this path, where release 1.1's needed none.
 
+Repeater chains in the margins
+------------------------------
+
+The global placement had put the AOI21 and two of its repeaters (``place4534`` and ``place4533``) beside
+the west pins, at x = 2.2 to 24.2 um. ``flow/top/channel.tcl`` moved the AOI21 to the spine with the other
+logic, and brings a repeater back to the spine when the centroid of its pins lies there. For a chain of
+two repeaters, each one's centroid lies between the margin and the spine (96 um and 84 um), so neither
+moved, and the placement's repair then strung five more repeaters out to them.
+
+The centroid now counts the cells at the far ends of the net, passing through any repeater of the fenced
+region, so that a chain counts the logic at both of its ends. On the same global placement (run
+respin_top_2, of the commit that brings this change), 189 repeaters came back to the spine against 177, the two
+repeaters of ``din_valid``'s chain among them, at x = 165.5 um, and the placement's repair found no setup
+violation. The tree's repair then ended at +61.2 ps of setup and +15.0 ps of hold, as in release 1.1.
+After the global route's repair the top has +60.0 ps of setup (at ``u_egress.u_spare_icg``'s enable) and
++15.0 ps of hold, with no overflow on any layer and no load pin within 10% of its slew limit, against
++61.6 ps and +15.0 ps in release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - respin_top_1
+     - respin_top_2
+   * - repeaters brought back to the spine
+     - 177
+     - 189
+   * - setup and hold after the tree's repair
+     - -83.4 ps, +15.0 ps
+     - +61.2 ps, +15.0 ps
+   * - setup and hold after the global route's repair
+     - -123.2 ps, +14.5 ps
+     - +60.0 ps, +15.0 ps
+   * - global route overflow
+     - 0
+     - 0
+
 What is next
 ------------
 
-A cleanup after the fence must find repeater chains whose buffers stand far off the straight course from
-their driver to their loads, remove them by name, and let the repair buffer the net again. It must be
-judged at placement and global route on this build, with release 1.1's and the trials' figures, before
-the top is routed for sign-off. The detailed route of respin_top_1 was started only to read its
-convergence with all three changes.
+The top is to be routed and signed off on this placement. The detailed route of respin_top_1 was stopped in
+its first iteration, when the cause had been found.

@@ -51,3 +51,4 @@ top_route_scan,pcse_top,final,62.1,0.0,9.0,0,0,3175,21797,,release 1.1 engine vi
 respin_engine_2,pcse_engine,signoff,12.9,0.0,10.9,0,0,5180,34612,46.03,SIGNOFF FAIL (29 passed; clocks: port skew of u_sbuf/write_pointer 59.0 ps with its far-register buffer on the leaf net)
 respin_engine_3,pcse_engine,signoff,45.1,0.0,9.8,0,0,5184,34662,46.05,b66968c: SIGNOFF FAIL (29 passed; record: setup +45.1 ps against release 1.1's +17.2 ps); clock slew 31.3 ps and port skew 26.0 ps with the far-register buffers on the leaf's input net
 respin_top_1,pcse_top,grt,-123.2,-360.0,14.5,0,,,,,b66968c on respin_engine_3's views with spares and the new grid and chain order: din_valid to u_intake.u_din_slice.spare_valid through a repeater chain that runs to the west edge and back (-83.4 ps after the tree)
+respin_top_2,pcse_top,grt,60.0,0.0,15.0,0,,,,,channel.tcl follows repeater chains to their ends: 189 repeaters back to the spine (177 in respin_top_1) and din_valid's chain with them; +61.2 ps and +15.0 ps after the tree

@@ -43,7 +43,37 @@ puts "channel: $moved_buffers port buffers moved beside their pins"
 # buffer stayed at the pins, so that each such path crossed the channel twice (din_data[88], -80.4 ps
 # in pass 6). A repeater whose pins' centroid lies in the spine moves there and leaves the fenced region.
 # Passes repeat for chains of such repeaters.
-proc pin_centroid {inst} {
+# Centres of the cells at the far ends of a net, seen from one of its cells
+# A repeater of the fenced region is passed through, so that a chain of two or more repeaters left in a
+# margin counts the logic at both of its ends. Its pins' centroid otherwise lies between the margin and
+# the spine, and din_valid's chain to the intake stayed at the west edge (respin_top_1, -123 ps).
+proc net_ends {net from group depth} {
+  set ends {}
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$inst eq $from} {
+      continue
+    }
+    if {$depth < 8 && [$inst getGroup] eq $group && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set next NULL
+      foreach iterm [$inst getITerms] {
+        set candidate [$iterm getNet]
+        if {$candidate ne "NULL" && $candidate ne $net && [$candidate getSigType] ni {POWER GROUND}} {
+          set next $candidate
+        }
+      }
+      if {$next ne "NULL" && [llength [$next getBTerms]] == 0} {
+        set ends [concat $ends [net_ends $next $inst $group [expr {$depth + 1}]]]
+        continue
+      }
+    }
+    set box [$inst getBBox]
+    lappend ends [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  return $ends
+}
+
+proc pin_centroid {inst group} {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -55,13 +85,10 @@ proc pin_centroid {inst} {
     if {[llength [$net getBTerms]] > 0} {
       return {}
     }
-    foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} {
-        continue
-      }
-      set box [[$other getInst] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    foreach end [net_ends $net $inst $group 0] {
+      lassign $end x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
       incr count
     }
   }
@@ -81,7 +108,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       continue
     }
-    set centroid [pin_centroid $inst]
+    set centroid [pin_centroid $inst $group]
     if {$centroid eq {}} {
       continue
     }

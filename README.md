@@ -65,7 +65,9 @@ record is renewed from the release candidate's build. The top has been routed an
 a trial on release 1.1's engine views. Built on the respin engine with all three changes (run
 respin_top_1, `runs/respin_top.rst`), the top misses setup by 123 ps at global route, on the path from
 `din_valid` to the intake's input slice, whose net detours through repeaters left at the west edge after
-the channel fence moved its logic into the spine. That must be mended before the top is signed off. The release run of release 1.3, one
+the channel fence moved its logic into the spine. The channel script now brings such chains back with
+their logic, and on the same placement the top reaches +60.0 ps of setup and +15.0 ps of hold after the
+global route with no overflow (respin_top_2). It has not been routed in detail or signed off. The release run of release 1.3, one
 `make signoff` from a fresh clone of its commit, has not been made, so the figures below are still those
 of releases 1.1 and 1.2.
 
