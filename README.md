@@ -61,18 +61,17 @@ configurations of the release build.
 
 The engine of main (commit b66968c, run respin_engine_3) passed every sign-off check but the record,
 whose setup slack (+45.1 ps) lies beyond 2% of the period from release 1.1's recorded +17.2 ps, so the
-record is renewed from the release candidate's build. The top has been routed and partly signed off only in
-a trial on release 1.1's engine views. Built on the respin engine with all three changes (run
-respin_top_1, `runs/respin_top.rst`), the top misses setup by 123 ps at global route, on the path from
-`din_valid` to the intake's input slice, whose net detours through repeaters left at the west edge after
-the channel fence moved its logic into the spine. The channel script now brings such chains back with
-their logic, and on the same placement the top reaches +60.0 ps of setup and +15.0 ps of hold after the
-global route with no overflow (respin_top_2). It has not been routed in detail or signed off. The release run of release 1.3, one
-`make signoff` from a fresh clone of its commit, has not been made, so the figures below are still those
-of releases 1.1 and 1.2.
+record is renewed from the release candidate's build. The top with all three changes, on that engine's
+views, first missed setup by 123 ps at global route (run respin_top_1), on the path from `din_valid` to the
+intake's input slice, whose net detoured through repeaters left at the west edge after the channel fence
+had moved its logic into the spine. The channel script now brings such chains back with their logic, and
+on the same placement the top has +60.0 ps of setup and +15.0 ps of hold after the global route, with no
+overflow (respin_top_2, `runs/respin_top.rst`). It has not been routed in detail or signed off. The
+release run of release 1.3, one `make signoff` from a fresh clone of its commit, has not been made, so the
+figures below are still those of releases 1.1 and 1.2.
 
-`make ci` from a fresh clone of b66968c, with an empty `HOME`, gave 12 passed, 0 failed in 14.8 minutes
-(`.ci/run`). `make formal` is not part of CI.
+`make ci` from a fresh clone of f6034ba, with an empty `HOME`, gave 12 passed, 0 failed in 14.4 minutes
+(`.ci/run`); the commits after it change documents only. `make formal` is not part of CI.
 
 The table gives the base design's figures, from the release 1.1 run (rebuild_3b108b1), unless its row names
 another run. Release 1.2 changes only the figures in the second table.
