@@ -1,61 +1,31 @@
 name,figure,value
 pcse_engine,bench_positions,6
 pcse_engine,bench_throughput_mbps,3088.5
-pcse_engine,cell_area_um2,5159.18
+pcse_engine,cell_area_um2,5183.64
 pcse_engine,core_area_um2,17552
 pcse_engine,die_area_um2,18136.4
 pcse_engine,excepted_endpoints,0
 pcse_engine,exceptions,3
-pcse_engine,hold_slack_ns,0.011223
+pcse_engine,hold_slack_ns,0.009847
 pcse_engine,period_ns,0.909
-pcse_engine,power_mw,27.1944
-pcse_engine,setup_slack_ns,0.017221
-pcse_engine,synth_cells,30737
+pcse_engine,power_mw,27.0768
+pcse_engine,setup_slack_ns,0.045118
+pcse_engine,synth_cells,30770
 pcse_engine,timed_endpoints,29730
-pcse_engine,wire_length_um,199913
-pcse_engine_threshold,bench_positions,6
-pcse_engine_threshold,bench_throughput_mbps,3088.5
-pcse_engine_threshold,cell_area_um2,5162.59
-pcse_engine_threshold,core_area_um2,17552
-pcse_engine_threshold,die_area_um2,18136.4
-pcse_engine_threshold,excepted_endpoints,0
-pcse_engine_threshold,exceptions,3
-pcse_engine_threshold,hold_slack_ns,0.011223
-pcse_engine_threshold,period_ns,0.909
-pcse_engine_threshold,power_mw,27.1961
-pcse_engine_threshold,setup_slack_ns,0.016774
-pcse_engine_threshold,synth_cells,30770
-pcse_engine_threshold,timed_endpoints,29730
-pcse_engine_threshold,wire_length_um,200709
+pcse_engine,wire_length_um,199075
 pcse_top,bench_positions,6
 pcse_top,bench_throughput_mbps,3088.5
-pcse_top,cell_area_um2,3187.55
+pcse_top,cell_area_um2,3231.25
 pcse_top,core_area_um2,94723.6
 pcse_top,die_area_um2,94928.2
 pcse_top,excepted_endpoints,100
 pcse_top,exceptions,10
-pcse_top,hold_slack_ns,0.011287
+pcse_top,hold_slack_ns,0.008249
 pcse_top,max_delays_ns,0.909
 pcse_top,period_ns,0.909
-pcse_top,power_mw,120.687
-pcse_top,setup_slack_ns,0.047321
+pcse_top,power_mw,120.076
+pcse_top,setup_slack_ns,0.049304
 pcse_top,synth_cells,14875
 pcse_top,throughput_per_position_mbps,514.75
 pcse_top,timed_endpoints,26941
-pcse_top,wire_length_um,355002
-pcse_top_threshold,bench_positions,6
-pcse_top_threshold,bench_throughput_mbps,3088.5
-pcse_top_threshold,cell_area_um2,3187.55
-pcse_top_threshold,core_area_um2,94723.6
-pcse_top_threshold,die_area_um2,94928.2
-pcse_top_threshold,excepted_endpoints,100
-pcse_top_threshold,exceptions,10
-pcse_top_threshold,hold_slack_ns,0.011287
-pcse_top_threshold,max_delays_ns,0.909
-pcse_top_threshold,period_ns,0.909
-pcse_top_threshold,power_mw,120.694
-pcse_top_threshold,setup_slack_ns,0.047321
-pcse_top_threshold,synth_cells,14875
-pcse_top_threshold,throughput_per_position_mbps,514.75
-pcse_top_threshold,timed_endpoints,26941
-pcse_top_threshold,wire_length_um,355002
+pcse_top,wire_length_um,345243
