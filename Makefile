@@ -147,6 +147,13 @@ flat-timing:
 clock-tree:
 	tests/flat_timing/run.sh clock
 
+# Worst slew on the top's own scan chains, from the top's final layout and sign-off parasitics
+.PHONY: scan-slew
+scan-slew:
+	FLOW_HOME=$(FLOW_HOME) ENGINE_SLOW_LIB=build/views/pcse_engine_slow.lib TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	  TOP_SPEF=build/signoff/pcse_top/parasitics/SS.spef \
+	  openroad -exit -no_init -no_splash -threads 2 flow/scripts/scan_net_slew.tcl
+
 # Shift-mode static IR map of both levels
 .PHONY: shift-ir
 shift-ir:

@@ -127,4 +127,5 @@ $(HANDOFF)/%_fast.spef:
 # Load every view once in the tool that reads it
 handoff-check: $(HV_KIT)/slow.txt $(HV_KIT)/fast.txt
 	HANDOFF_JOBS=$(HANDOFF_JOBS) HANDOFF_NLDM=$(HV_NLDM) PYTHON_EXE=$(or $(PYTHON_EXE),python3) \
+		HANDOFF_ENGINE_RUN="$(ENGINE_RUN)" HANDOFF_TOP_RUN="$(TOP_RUN)" \
 		flow/handoff/check.sh $(HANDOFF) $(HV_KIT) $(HANDOFF_SCRATCH)/check

@@ -29,7 +29,13 @@ for level in pcse_engine pcse_top; do
   for name in $expected; do
     [ -s "$handoff/$level/$name" ] || fail "$level/$name is missing or empty"
   done
-  python3 flow/handoff/manifest.py "$handoff/$level" --level "$level" --verify --expect $expected || failed=1
+  run=$HANDOFF_ENGINE_RUN
+  [ "$level" = pcse_top ] && run=$HANDOFF_TOP_RUN
+  if [ -z "$run" ]; then
+    fail "$level: no run named to check the views against (ENGINE_RUN and TOP_RUN)"
+  fi
+  python3 flow/handoff/manifest.py "$handoff/$level" --level "$level" --verify --run "$run" --expect $expected ||
+    failed=1
 done
 
 # Time one netlist at one mode and corner in OpenSTA

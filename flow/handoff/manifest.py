@@ -62,12 +62,16 @@ def verify(args):
     failures = 0
     listed = {}
     header = {}
+    sources = []
     with open(path) as file:
         for number, line in enumerate(file, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if words[0] in ("level", "run", "commit", "made", "source"):
+            if words[0] == "source":
+                sources.append(words[1:])
+                continue
+            if words[0] in ("level", "run", "commit", "made"):
                 header[words[0]] = words[1:]
                 continue
             if len(words) != 5:
@@ -88,6 +92,25 @@ def verify(args):
             failures += 1
         elif os.path.getsize(file_path) != int(size) or digest(file_path) != sha:
             print(f"FAIL manifest: {name} differs from its size or checksum")
+            failures += 1
+
+    # Hold the views to the run under check and to the results that they were made from
+    # A final result that changed after make handoff leaves views of an older layout in the folder.
+    if args.run and header.get("run", [None])[0] != args.run:
+        print(f"FAIL manifest: the views are of run {' '.join(header.get('run', ['none']))}, not {args.run}")
+        failures += 1
+    if not sources:
+        print("FAIL manifest: no source lines")
+        failures += 1
+    for words in sources:
+        if len(words) != 3:
+            print(f"FAIL manifest: source line is not 'path size sha256': {' '.join(words)}")
+            failures += 1
+        elif not os.path.isfile(words[0]):
+            print(f"FAIL manifest: source {words[0]} is missing, so the views can't be held to it")
+            failures += 1
+        elif os.path.getsize(words[0]) != int(words[1]) or digest(words[0]) != words[2]:
+            print(f"FAIL manifest: source {words[0]} changed after the views were made")
             failures += 1
 
     # Find files that are not listed, and expected files that are absent

@@ -71,3 +71,8 @@ set m5_pair_width [expr {2 * $m5_width + $m5_spacing}]
 set m5_pairs [expr {int(($die_width - $edge_margin - $m5_first + $m5_width / 2 - $m5_pair_width) / $m5_pitch) + 1}]
 set m5_west_offset [expr {$m5_margin_inset + $m5_width / 2}]
 set m5_east_offset [expr {$die_width - $m5_margin_inset - $m5_pair_width + $m5_width / 2}]
+
+# The lane's rows end at the SRAM column's keep-out 4.85 um past the last spine pair, so each rail there
+# was fed from one side, and a clock buffer at a row end read 2.1% in the shift map. One more pair stands
+# 1.4 um short of the row ends, which leaves the SRAM pins 2.5 um of M4 before its via stacks.
+set m5_lane_offset [expr {round(($sram_x - 1.08 - 1.4 - $m5_pair_width + $m5_width / 2) / 0.004) * 0.004}]

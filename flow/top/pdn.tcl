@@ -36,13 +36,14 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch
   -offset $m5_first -number_of_straps $m5_pairs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Feed the rows of each side margin from one M5 pair at the margin's inner side, clear of the pins
-foreach offset [list $m5_west_offset $m5_east_offset] {
+# Feed the rows of each side margin from one M5 pair at the margin's inner side, clear of the pins,
+# and the rows of the spine's lane from one more pair near their east end
+foreach offset [list $m5_west_offset $m5_east_offset $m5_lane_offset] {
   add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
     -offset $offset -number_of_straps 1
 }
-puts [format "pdn: M5 pairs every %.1f um from %.3f um (%d), margin pairs at %.3f and %.3f um" \
-  $m5_pitch $m5_first $m5_pairs $m5_west_offset $m5_east_offset]
+puts [format "pdn: M5 pairs every %.1f um from %.3f um (%d), margin pairs at %.3f and %.3f um, lane pair at %.3f um" \
+  $m5_pitch $m5_first $m5_pairs $m5_west_offset $m5_east_offset $m5_lane_offset]
 
 # M8 and M9 pairs every 7.2 um. Every 10.8 um, release 1.0 read 2.257% of VSS drop in the shift map at
 # the spine, where the nearest VSS bump stands about three times as far as the nearest VDD one. The two

@@ -98,7 +98,8 @@ set strap_starts {}
 for {set pair 0} {$pair < $m5_pairs} {incr pair} {
   lappend strap_starts [expr {$m5_first - $m5_width / 2 + $pair * $m5_pitch}]
 }
-lappend strap_starts [expr {$m5_west_offset - $m5_width / 2}] [expr {$m5_east_offset - $m5_width / 2}]
+lappend strap_starts [expr {$m5_west_offset - $m5_width / 2}] [expr {$m5_east_offset - $m5_width / 2}] \
+  [expr {$m5_lane_offset - $m5_width / 2}]
 set blocked {}
 foreach start $strap_starts {
   lappend blocked [list [expr {$start - $strap_clearance}] [expr {$start + $m5_pair_width + $strap_clearance}]]
