@@ -99,131 +99,131 @@ average power with every other instance at leakage. Only the worst shift map of 
      - functional workload
      - all
      - VDD
-     - 1.78
-     - 0.2547
+     - 1.52
+     - 0.2179
      - 0.4
      - within
-     - 27.19
+     - 27.08
      - 4 x 0.275 mW, access rate 4.55% to 5.41%
      - no, kit Liberty
-     - rebuild_3b108b1
+     - rebuild_a0929dd
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_engine
      - functional workload
      - all
      - VSS
-     - 1.80
-     - 0.2567
+     - 1.53
+     - 0.2179
      - 0.4
      - within
-     - 27.19
+     - 27.08
      - 4 x 0.275 mW, access rate 4.55% to 5.41%
      - no, kit Liberty
-     - rebuild_3b108b1
+     - rebuild_a0929dd
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_top
      - functional workload
      - all
      - VDD
-     - 8.63
-     - 1.233
+     - 8.88
+     - 1.268
      - 2.0
      - within
-     - 120.69
+     - 120.07
      - 3 x 0.143 mW, access rate 0.46%
      - no, kit Liberty
-     - rebuild_3b108b1
+     - rebuild_a0929dd
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_top
      - functional workload
      - all
      - VSS
-     - 9.19
-     - 1.312
+     - 9.66
+     - 1.379
      - 2.0
      - within
-     - 120.69
+     - 120.07
      - 3 x 0.143 mW, access rate 0.46%
      - no, kit Liberty
-     - rebuild_3b108b1
+     - rebuild_a0929dd
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_engine
      - staggered shift
      - engine
      - VDD
-     - 1.35
-     - 0.193
+     - 1.16
+     - 0.166
      - 0.4
      - within
-     - 37.14
+     - 37.01
      - 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_3b108b1
+     - rebuild_a0929dd
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_engine
      - staggered shift
      - engine
      - VSS
-     - 1.37
-     - 0.196
+     - 1.27
+     - 0.181
      - 0.4
      - within
-     - 37.14
+     - 37.01
      - 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_3b108b1
+     - rebuild_a0929dd
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
      - 0
      - VDD
-     - 11.00
-     - 1.571
+     - 12.30
+     - 1.757
      - 2.0
      - within
-     - 73.71
+     - 73.36
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_3b108b1 (engines rebuild_3b108b1)
+     - rebuild_a0929dd (engines rebuild_a0929dd)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
      - 0
      - VSS
-     - 13.10
-     - 1.871
+     - 10.30
+     - 1.471
      - 2.0
      - within
-     - 73.71
+     - 73.36
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_3b108b1 (engines rebuild_3b108b1)
+     - rebuild_a0929dd (engines rebuild_a0929dd)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
      - 1
      - VDD
-     - 9.11
-     - 1.301
+     - 9.08
+     - 1.297
      - 2.0
      - within
-     - 39.35
+     - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_3b108b1 (engines rebuild_3b108b1)
+     - rebuild_a0929dd (engines rebuild_a0929dd)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
      - 1
      - VSS
-     - 10.50
-     - 1.5
+     - 10.40
+     - 1.486
      - 2.0
      - within
-     - 39.35
+     - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_3b108b1 (engines rebuild_3b108b1)
+     - rebuild_a0929dd (engines rebuild_a0929dd)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -233,49 +233,49 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 1.457
      - 2.0
      - within
-     - 39.35
+     - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_3b108b1 (engines rebuild_3b108b1)
+     - rebuild_a0929dd (engines rebuild_a0929dd)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
      - 2
      - VSS
-     - 9.47
-     - 1.353
+     - 9.44
+     - 1.349
      - 2.0
      - within
-     - 39.35
+     - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_3b108b1 (engines rebuild_3b108b1)
+     - rebuild_a0929dd (engines rebuild_a0929dd)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
      - 3
      - VDD
-     - 8.68
-     - 1.24
+     - 8.65
+     - 1.236
      - 2.0
      - within
-     - 39.35
+     - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_3b108b1 (engines rebuild_3b108b1)
+     - rebuild_a0929dd (engines rebuild_a0929dd)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
      - 3
      - VSS
-     - 11.30
-     - 1.614
+     - 11.20
+     - 1.6
      - 2.0
      - within
-     - 39.35
+     - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_3b108b1 (engines rebuild_3b108b1)
+     - rebuild_a0929dd (engines rebuild_a0929dd)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
 
 .. ir-maps table end

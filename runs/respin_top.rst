@@ -87,8 +87,151 @@ After the global route's repair the top has +60.0 ps of setup (at ``u_egress.u_s
      - 0
      - 0
 
+Route and sign-off (rebuild_bb54170)
+------------------------------------
+
+The top of respin_top_2 was then routed and signed off by ``SIGNOFF_RECORD=1 make signoff`` in the working
+build at 8 threads (run rebuild_bb54170, commit bb54170, whose design, constraints and flow are those of
+f6034ba), which also renewed the sign-off record (e375394). It reused the engine of respin_engine_3 and the
+top's stages through the global route.
+
+The detailed router went from 9,720 violations to none in ten iterations, without the plateau of release
+1.1, which fell to 135 by its fourth iteration and then stayed between 59 and 175 until its twentieth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - violations
+     - 9,720
+     - 1,866
+     - 1,361
+     - 88
+     - 27
+     - 24
+     - 24
+     - 2
+     - 2
+     - 0
+
+The route step took 1 h 3 min. Both levels passed sign-off::
+
+    SIGNOFF PASS pcse_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS pcse_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The engine has +45.1 ps of setup and +9.8 ps of hold, and the top +49.3 ps and +8.2 ps, in every mode at
+both corners. The top's worst slew is 0.266 ns (``_17803_/A2``), and the top reads 1.271% of functional
+drop on ``VDD`` and 1.389% on ``VSS``. The four-state simulation, the target checks, the scan shift
+simulation (10 and 48 chains), flat timing (+38.2 ps and +8.2 ps, on ``u_engine1``'s ``in_ready`` into the
+dispatcher) and the clock tree script (516.6 ps of insertion and 63.6 ps of skew in ``func`` at the slow
+corner) passed.
+
+``make scan-slew`` reads the worst slew on the top's own chains (scan inputs, repeaters and port buffers)
+from the sign-off parasitics at the slow corner in ``shift``. It gives 277.2 ps (``wire6582/A``, 13.4% under
+the 0.32 ns limit) on release 1.1's build, the figure that sign-off gave there, and 246.2 ps (23.1%) on
+this one. The worst net is now the top's last stretch of chain 40, from ``scan_out_buffer_40`` in the spine
+at y = 85.6 um to the repeater ``wire6575`` near the south edge, on its way to the corner port. The route
+trial read 210.2 ps with the flow's own extraction on release 1.1's engine.
+
+Two steps failed. The hand-off step refused the run's name, because the checkout had moved to the record's
+commit while the run went on, and ``handoff-check`` then passed on release 1.1's views that were still in
+``build/handoff``. It now holds each manifest to the run under check and to the final results that the
+views were made from, and it fails on those old views.
+
+The shift IR map failed at the top, with 2.100% of ``VSS`` drop in group 0 against the 2.0% share
+(release 1.1: 1.871%)::
+
+    level   group  rail   load mW   drop mV   drop %   pins %  limit %  worst cell                     result
+    top     0      VDD      73.36     12.50    1.786    1.561      2.0  place4672 (163.5,144.7)        pass
+    top     0      VSS      73.36     14.70    2.100    1.267      2.0  clkbuf_leaf_1_top_clk (177.3,177.4) fail
+
+Shift drop in the spine's lane
+------------------------------
+
+The worst cell is a ``BUFx24`` leaf buffer of the top's clock tree at the east end of a lane row, beside the
+locator queue's SRAM column. The lane's rows run from x = 163.08 to 178.2 um, where the SRAMs' keep-out
+begins, and the last M5 pair of the spine stands at 173.04 to 173.35 um. The next pair, at 178.44 um, is cut
+at the SRAMs, so beside them the last 4.85 um of every rail is fed from its west end only. Release 1.1 had
+the same grid and its worst cell on the same stretch, a flop at (177.3, 165.5) at 1.871%, and the group's
+load in a window around the spot is the same in both builds (0.57 and 0.58 mW). The engine pins nearby
+read 1.27%, so about 0.8% of the drop lies between the M5 straps and the cell.
+
+The grid now has one more M5 pair in the lane, from x = 176.488 to 176.8 um, so that no rail of the lane
+runs more than 1.4 um past a strap (``flow/top/geometry.tcl``, ``flow/top/pdn.tcl``, commit a0929dd). The
+SRAMs' 521 signal pins stand on every M4 track in four groups over their whole west edge, and they keep
+2.5 um of M4 before the new pair's via stacks.
+
+The top was built again from its floorplan with the new pair, and ``SIGNOFF_RECORD=1 make signoff`` then
+signed off both levels and renewed the record in the working build at 8 threads (run rebuild_a0929dd). The
+global placement, the channel script (189 repeaters back to the spine) and the tree's repair (+61.2 ps and
++15.0 ps) came out as before, and the global route had no overflow. The detailed router went from 9,779
+violations to none in seven iterations (9,779, 1,877, 1,906, 177, 6, 1, 0) and 43 minutes. Every step of
+the run passed::
+
+    SIGNOFF PASS pcse_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS pcse_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (rebuild_3b108b1)
+     - rebuild_bb54170
+     - rebuild_a0929dd
+   * - shift drop of group 0, ``VSS``
+     - 1.871%
+     - 2.100%, over the 2.0% share
+     - 1.471%
+   * - worst shift drop of the top, every group and rail
+     - 1.871% (group 0, ``VSS``)
+     - 2.100% (group 0, ``VSS``)
+     - 1.757% (group 0, ``VDD``, ``place4672``)
+   * - top setup and hold (sign-off)
+     - +47.3 ps, +11.3 ps
+     - +49.3 ps, +8.2 ps
+     - +44.8 ps, +9.8 ps
+   * - top functional drop, ``VDD`` and ``VSS``
+     - 1.233%, 1.312%
+     - 1.271%, 1.389%
+     - 1.268%, 1.379%
+   * - top worst slew (sign-off)
+     - 0.277 ns
+     - 0.266 ns
+     - 0.307 ns (``u_intake.coefficient_tail[93]/D``)
+   * - worst slew on the top's chains (``make scan-slew``)
+     - 277.2 ps, 13.4% under the limit
+     - 246.2 ps, 23.1%
+     - 222.2 ps, 30.6%
+   * - detailed route iterations to no violation
+     - 27 (0 to 26)
+     - 10
+     - 7
+   * - flat timing, setup and hold
+     - +49.7 ps, +11.2 ps
+     - +38.2 ps, +8.2 ps
+     - +34.6 ps, +9.8 ps
+   * - insertion and skew, ``func`` at the slow corner
+     - 516.3 ps, 67.4 ps
+     - 516.6 ps, 63.6 ps
+     - 513.6 ps, 61.7 ps
+
+The new pair took the lane's worst ``VSS`` drop down by 0.63 points. The map of rebuild_bb54170 is in
+``runs/img/respin_top_shift_vss_bb54170.png``, and that of this run in ``runs/img/pcse_top_shift_ir.png``.
+The top's worst slew rose to 0.307 ns, 4% under the limit, on a data input of the intake's coefficient
+register. The top's ECO stage reports such pins and leaves them, so it stands as sign-off measured it.
+
 What is next
 ------------
 
-The top is to be routed and signed off on this placement. The detailed route of respin_top_1 was stopped in
-its first iteration, when the cause had been found.
+The release run: one ``make signoff`` from a fresh clone of the commit that holds this record, with
+``build/`` empty and without ``SIGNOFF_RECORD``, then ``signoff run --release`` on both levels.

@@ -52,3 +52,7 @@ respin_engine_2,pcse_engine,signoff,12.9,0.0,10.9,0,0,5180,34612,46.03,SIGNOFF F
 respin_engine_3,pcse_engine,signoff,45.1,0.0,9.8,0,0,5184,34662,46.05,b66968c: SIGNOFF FAIL (29 passed; record: setup +45.1 ps against release 1.1's +17.2 ps); clock slew 31.3 ps and port skew 26.0 ps with the far-register buffers on the leaf's input net
 respin_top_1,pcse_top,grt,-123.2,-360.0,14.5,0,,,,,b66968c on respin_engine_3's views with spares and the new grid and chain order: din_valid to u_intake.u_din_slice.spare_valid through a repeater chain that runs to the west edge and back (-83.4 ps after the tree)
 respin_top_2,pcse_top,grt,60.0,0.0,15.0,0,,,,,channel.tcl follows repeater chains to their ends: 189 repeaters back to the spine (177 in respin_top_1) and din_valid's chain with them; +61.2 ps and +15.0 ps after the tree
+rebuild_bb54170,pcse_engine,signoff,45.1,0.0,9.8,0,0,5184,34662,46.05,SIGNOFF_RECORD=1 make signoff in the working build at 8 threads (engine of respin_engine_3): SIGNOFF PASS (29 passed; record written); engine targets with 320 spares passed
+rebuild_bb54170,pcse_top,signoff,49.3,0.0,8.2,0,0,3231,22448,,same run on respin_top_2's placement: detailed route 9720 to 0 violations in 10 iterations; SIGNOFF PASS (30 passed; record written); worst slew 0.266 ns; top chains worst slew 246.2 ps (make scan-slew; release 1.1 277.2 ps); four-state targets scan-sim flat timing (+38.2/+8.2 ps) clock tree passed; shift IR failed at 2.100% VSS group 0 at clkbuf_leaf_1_top_clk (177.3 177.4) where lane rails end 4.85 um past the last M5 pair; handoff refused the run name after HEAD moved
+rebuild_a0929dd,pcse_engine,signoff,45.1,0.0,9.8,0,0,5184,34662,46.05,SIGNOFF_RECORD=1 make signoff in the working build at 8 threads: the engine of rebuild_bb54170 unchanged; SIGNOFF PASS (29 passed; record written); every project step passed
+rebuild_a0929dd,pcse_top,signoff,44.8,0.0,9.8,0,0,3230,22439,,top rebuilt from its floorplan with one more M5 pair 1.4 um short of the lane's row ends: no global route overflow; detailed route 9779 to 0 in 7 iterations; SIGNOFF PASS (30 passed; record written); shift IR group 0 VSS 1.471% (2.100% in rebuild_bb54170) and worst 1.757% (group 0 VDD); worst slew 0.307 ns; top chains worst slew 222.2 ps; flat timing +34.6/+9.8 ps; every project step passed

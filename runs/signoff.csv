@@ -15,17 +15,17 @@ pcse_engine,timed_endpoints,29730
 pcse_engine,wire_length_um,199075
 pcse_top,bench_positions,6
 pcse_top,bench_throughput_mbps,3088.5
-pcse_top,cell_area_um2,3231.25
+pcse_top,cell_area_um2,3230.1
 pcse_top,core_area_um2,94723.6
 pcse_top,die_area_um2,94928.2
 pcse_top,excepted_endpoints,100
 pcse_top,exceptions,10
-pcse_top,hold_slack_ns,0.008249
+pcse_top,hold_slack_ns,0.009807
 pcse_top,max_delays_ns,0.909
 pcse_top,period_ns,0.909
-pcse_top,power_mw,120.076
-pcse_top,setup_slack_ns,0.049304
+pcse_top,power_mw,120.073
+pcse_top,setup_slack_ns,0.044845
 pcse_top,synth_cells,14875
 pcse_top,throughput_per_position_mbps,514.75
 pcse_top,timed_endpoints,26941
-pcse_top,wire_length_um,345243
+pcse_top,wire_length_um,345688

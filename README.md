@@ -10,10 +10,10 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed top](runs/img/pcse_top_final.png)
 
-The picture is the routed top of release 1.1, drawn on M6 and M7: the four engines, the queue SRAMs in the
-spine, the signal runs through the channel and the spine's logic lane, and the clock trunks along the south
-margin. The routed engine is in `runs/img/pcse_engine_final.png`. Release 1.2 adds 68 cells and removes 30 inside
-the engine's correction merge and routes 219 of its nets again, which the picture does not resolve.
+The picture is the routed top of the release 1.3 candidate (run rebuild_a0929dd), drawn on M6 and M7: the
+four engines, the queue SRAMs in the spine, the signal runs through the channel and the spine's logic lane,
+and the clock trunks along the south margin. The routed engine is in `runs/img/pcse_engine_final.png`.
+Releases 1.1 and 1.2 look the same at this scale.
 
 ## Status
 
@@ -59,19 +59,21 @@ configurations of the release build.
 - In the engine, a register far from its leaf buffer gets a buffer of its own, which fixed a clock slew
   miss that the new placement brought (`runs/respin_engine.rst`).
 
-The engine of main (commit b66968c, run respin_engine_3) passed every sign-off check but the record,
-whose setup slack (+45.1 ps) lies beyond 2% of the period from release 1.1's recorded +17.2 ps, so the
-record is renewed from the release candidate's build. The top with all three changes, on that engine's
-views, first missed setup by 123 ps at global route (run respin_top_1), on the path from `din_valid` to the
-intake's input slice, whose net detoured through repeaters left at the west edge after the channel fence
-had moved its logic into the spine. The channel script now brings such chains back with their logic, and
-on the same placement the top has +60.0 ps of setup and +15.0 ps of hold after the global route, with no
-overflow (respin_top_2, `runs/respin_top.rst`). It has not been routed in detail or signed off. The
-release run of release 1.3, one `make signoff` from a fresh clone of its commit, has not been made, so the
-figures below are still those of releases 1.1 and 1.2.
+The candidate is signed off in the working build, but its release run has not been made. The engine of
+b66968c and the top of a0929dd passed sign-off and every project step in one `SIGNOFF_RECORD=1 make signoff`
+at 8 threads (run rebuild_a0929dd), which renewed the record in `runs/signoff.csv`:
 
-`make ci` from a fresh clone of f6034ba, with an empty `HOME`, gave 12 passed, 0 failed in 14.4 minutes
-(`.ci/run`); the commits after it change documents only. `make formal` is not part of CI.
+    SIGNOFF PASS pcse_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS pcse_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The engine has +45.1 ps of setup and +9.8 ps of hold, the top +44.8 ps and +9.8 ps, and flat timing +34.6 ps
+and +9.8 ps. The first such run (rebuild_bb54170) failed the top's shift IR map at 2.100% against the 2.0%
+share, at a clock leaf buffer on the lane's rails that ran 4.85 um past the last M5 pair beside the SRAM
+column. One more M5 pair there took that map to 1.471% (`runs/respin_top.rst`). In that run the top routed to
+no violation in 7 iterations (release 1.1: 27), and the worst slew on the top's own chains fell from
+277.2 ps to 222.2 ps (`make scan-slew`). The release run, one `make signoff` from a fresh clone of the
+record's commit, and `signoff run --release` on both levels are still to be made, so the tables below are
+still those of releases 1.1 and 1.2.
 
 The table gives the base design's figures, from the release 1.1 run (rebuild_3b108b1), unless its row names
 another run. Release 1.2 changes only the figures in the second table.
@@ -140,23 +142,16 @@ and every data and configuration behaviour left free. It rests on Yices alone: o
 Z3, 10 passed and 3 timed out at 600 s.
 
 Open:
-- Release 1.3: the top of main on the respin engine, its sign-off and the project's checks on both levels
-  (four-state, targets, scan shift simulation, flat timing, clock tree, shift IR, hand-off), the renewed
-  record in `runs/signoff.csv`, the release run from a fresh clone with `signoff run --release` on both
-  levels, its hand-off views, and the documents from that build (this table, the plan's power table, the
-  exit criteria and the review table).
+- Release 1.3: the release run from a fresh clone of the record's commit, `signoff run --release` on both
+  levels, its hand-off views, and the documents from that build (the tables here, the plan's power table,
+  the integration notes, the exit criteria and the review table).
+- The top's worst slew in the release 1.3 candidate is 0.307 ns, 4% under the limit, at a data input of the
+  intake's coefficient register. The top's ECO stage only reports it.
 - The ECO's detailed router changed the wiring of 73 nets beyond the 146 that the patch touches, clock
   nets among them, which raised the latest engine register's clock arrival by 2.1 ps. Holding those wires
   was not tried.
 - Later resets and test mode are outside the guards' proof, and `tests/formal/pdr.sh`, which runs ABC's
   pdr on the harness, still fails on its two undecided tasks; it was not run on the present invariant set.
-- After release 1.2 the top's grid gives each side margin its own M5 pair at the margin's inner side, and
-  the top's own chains run out and back from their corner ports (`runs/top_route_scan.rst`). A trial on
-  release 1.1's engine routed with no violation at the die edges, where release 1.1 stayed between 59 and
-  175 for about a dozen iterations, and the worst slew on the top's chains fell from 277 to 210 ps. The
-  router still took 26 iterations, on the clock multiplexers at the block center and one engine pin, and
-  the top's worst slew (292 ps) is now on an intake net. The trial passed routing, DRC, LVS, timing, clocks
-  and electrical checks; the rest of sign-off and the drop with the engines' current were not run on it.
 
 ## Rebuilding a release
 
@@ -181,7 +176,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog 13 or later, KLayout and Python 3.
 | `make engine-targets`, `make top-targets`, `make targets` | utilization, channel, SLVT share, chains and routing layers of the final layouts |
 | `make scan-sim`, `make flat-timing`, `make clock-tree` | the scan shift simulation, flat timing and the insertion delay and skew check |
 | `make shift-ir`, `make ir-maps` | the shift-mode IR map of each level, and the captioned pictures and table of every map (give `ENGINE_RUN` and `TOP_RUN`) |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels and a check that loads each once (give `ENGINE_RUN` and `TOP_RUN`) |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels and a check that loads each once and holds each manifest to the named runs and to the final results (give `ENGINE_RUN` and `TOP_RUN`) |
+| `make scan-slew` | the worst slew on the top's own scan chains, from its final layout and sign-off parasitics |
 | `make test` | every bench run outside sign-off, and the bench at P = 6 to 10 |
 | `tests/formal/pdr.sh` | property-directed reachability on the guards' harness, three tasks of up to 3 hours each; it fails while its tasks are undecided, and is not the proof |
 | `make formal` | the formal checks of the sequence guards: bounded, cover and mutant tasks with SymbiYosys, then the proof by `tests/formal/split.sh` (about 26 minutes on six CPUs) |
