@@ -723,9 +723,12 @@ Power
 An engine's grid uses M1 and M2 rails, M5 and M6 straps, and pins on M6. The SRAMs' M4 pins are strapped by
 M5. The top adds M7 straps that land on the engines' M6 straps, and an M8 and M9 mesh whose strap widths are
 sized from a trial IR run of the top. Beside the engines, where the top's own cells stand, M5 and M6 straps
-5.4 um apart feed the rails between the M7 pairs, which are 11.5 um apart. Each side margin has one M5 pair
-of its own at its inner side, 2.64 um from the die edge, so that the pins and the port buffers beside them
-stand clear of its via stacks. The south pins keep 0.12 um from every M5 strap.
+5.4 um apart feed the rails between the M7 pairs, which are 11.5 um apart. Each side margin has one M5 pair of
+its own at its inner side, 2.64 um from the die edge, so that the pins and the port buffers beside them stand
+clear of its via stacks. The south pins keep 0.12 um from every M5 strap. The lane's rows end at the SRAM
+column's keep-out 4.85 um past the last pair of the 5.4 um pitch, where the next pair is cut by the SRAMs, so
+one more pair stands 1.4 um short of the row ends. Without it, each rail there was fed from one end, and a
+clock buffer at a row end read 2.1% in the shift map.
 
 In an engine the M5 pairs are 2.7 um apart. The rails are 18 nm wide, so a rail that runs on past its last
 strap pair, where rows end at an SRAM's keep-out, is fed from one side only, and a large clock buffer there
