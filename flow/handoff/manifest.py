@@ -123,7 +123,7 @@ def verify(args):
             print(f"FAIL manifest: expected file {name} is not listed")
             failures += 1
     if not failures:
-        print(f"ok   manifest: {len(listed)} files match, run {' '.join(header['run'])}, commit {header['commit'][0]}")
+        print(f"ok   manifest: {len(listed)} files match, run {' '.join(header['run'])}, commit {' '.join(header['commit'])}")
     return 1 if failures else 0
 
 
