@@ -75,6 +75,10 @@ no violation in 7 iterations (release 1.1: 27), and the worst slew on the top's 
 record's commit, and `signoff run --release` on both levels are still to be made, so the tables below are
 still those of releases 1.1 and 1.2.
 
+`make ci` from a fresh clone of ea2c8cd, with an empty `HOME`, gave 12 passed, 0 failed in 11.5 minutes
+(`.ci/run`). The commits after it change the plan's text and one message of `handoff-check`, which CI does not
+run. `make formal` is not part of CI.
+
 The table gives the base design's figures, from the release 1.1 run (rebuild_3b108b1), unless its row names
 another run. Release 1.2 changes only the figures in the second table.
 
