@@ -571,6 +571,11 @@ wires in another order), passed as well: the split alone in 25 minutes (8,052 s 
 0c0fdc1, beside a CI run, and passed the same way: 5 passed and 0 failed in 1,633 s, with the proof passed
 in 1,618 s and the base case in 28.8 s.
 
+On the RTL of release 1.3, in which the engine's merge holds the threshold rule (``rtl/`` as in e4f565d),
+``make formal`` ran from a fresh clone of commit 9f6a699, beside that release's run, and passed: 5 passed
+and 0 failed, with both mutants caught, the proof passed in 1,295 s and its base case in 28.6 s. The model
+again held 1,989 assertions, and all 1,989 passed.
+
 The bounded check is far too short to reach either guard, which needs at least 64 sectors dispatched and
 at least 128 locator numbers taken. It only shows that the harness, the reset and the first deliveries are
 consistent. Each check still fails on a bad input. ``run.sh`` builds two mutants in
