@@ -6,9 +6,10 @@ counts against the floorplan, timing budgets across the boundary and the corners
 and the design's own hazards), recomputed its budgets, and kept only the faults that a failing case shows.
 R16 to R19 came from a further reading of the plan. Every fix below is in the specification. R20 to R26
 came from reading the first full pass, R27 to R30 from the passes up to release 1.0, and R31 and R32 from
-the passes after it. The status gives the result of the covering test or run in the build of release 1.1
-(commit 3b108b1, run name rebuild_3b108b1), which one ``make signoff`` made from a clean checkout, with the
-design at P = 6. Where that build does not repeat a test, the status names the earlier run and says why its
+the passes after it. The status gives the result of the covering test or run in the build of release 1.3
+(commit 9f6a699, run name rebuild_9f6a699), which one ``make signoff`` made from a clean checkout, with the design at
+P = 6. Release 1.3 is a full-layer respin of both levels, and where its changes bear on an item, the status
+says so. Where that build does not repeat a test, the status names the earlier run and says whether its
 result still holds.
 
 .. list-table::
@@ -29,7 +30,7 @@ result still holds.
      - Sector k of an engine goes to SRAM k mod 4 and context k mod 4. ``din_free`` shows only the slot whose
        turn it is, and a staged locator loads only into its own context.
      - bench run ``basic``
-     - passes on the RTL and on the synthesized and final netlists (release 1.1, sign-off bench and
+     - passes on the RTL and on the synthesized and final netlists (release 1.3, sign-off bench and
        gatesim)
    * - R2
      - At P other than 8, a visit can straddle two words (P = 6, visit 1437, positions 8622 to 8627), the
@@ -42,9 +43,11 @@ result still holds.
        makes a second read-modify-write. Word addresses come from the visit number alongside the array, so
        both writes land within five cycles of the root.
      - bench run ``positions``, and ``tests/run_positions.sh`` at P = 6 to 10
-     - passes at P = 6 on the RTL and both netlists (release 1.1, sign-off bench and gatesim). At P = 7 to 10
-       it passed in the earlier runs of the record "Code coverage of the RTL", which still hold because the
-       RTL has changed since only in simulation-only assertion code
+     - passes at P = 6 on the RTL and both netlists (release 1.3, sign-off bench and gatesim). At P = 7 to 10
+       ``tests/run_positions.sh`` passed 8 of 8 runs (``positions`` and ``workload`` at P = 6, 7, 9 and
+       10) on the RTL of release 1.3, run from a clone of 9f6a699 (``rtl/`` as in e4f565d, where the
+       threshold rule entered). The script does not run P = 8, which last passed by hand in the record
+       "Code coverage of the RTL", on RTL without the threshold rule
    * - R3
      - A locator with ``loc_last`` on beat 3 was dropped without a sequence number. Every later data sector
        was then corrected with the next sector's locator and went out flagged correctable.
@@ -53,21 +56,21 @@ result still holds.
        unchanged and uncorrectable. An unknown type takes no number. ``loc_error`` and ``din_error`` are
        sticky.
      - bench run ``malformed``
-     - passes on the RTL and both netlists (release 1.1, sign-off bench and gatesim)
+     - passes on the RTL and both netlists (release 1.3, sign-off bench and gatesim)
    * - R4
      - A configuration packet with mask 0000 stopped all dispatch. No locator was freed, the queue filled,
        and the packet that would enable the engines again waited behind it.
      - serious
      - A zero mask is malformed and leaves the mask unchanged. The mask resets to 1111.
      - bench run ``config``
-     - passes on the RTL and both netlists (release 1.1, sign-off bench and gatesim)
+     - passes on the RTL and both netlists (release 1.3, sign-off bench and gatesim)
    * - R5
      - With the queue indexed by sequence number modulo 64, engines that took their locators out of order
        held ``loc_ready`` low with fewer than 64 locators pending.
      - minor
      - Entries come from a free list, with a table from sequence number to entry.
      - bench run ``pending``
-     - passes on the RTL and both netlists (release 1.1, sign-off bench and gatesim)
+     - passes on the RTL and both netlists (release 1.3, sign-off bench and gatesim)
    * - R6
      - The bypass of the read-modify-write pipeline could never be used, because no read meets a word in
        flight. It was dead logic whose mutants no test can kill.
@@ -75,7 +78,7 @@ result still holds.
      - No bypass. Corrections have the SRAM's top priority, visits of one context are four cycles apart, and
        a drain starts after the last write. Assertions check the three rules.
      - assertions in ``pcse_merge`` on every bench run
-     - pass on every bench run of the RTL (release 1.1, sign-off bench)
+     - pass on every bench run of the RTL (release 1.3, sign-off bench)
    * - R7
      - At P = 8 the ideal 514.9 MB/s a position is 0.46% above the 512.5 goal, and the output is bursty
        within the 4376-cycle period, so a loosely chosen window misreads the throughput by more than the
@@ -84,7 +87,7 @@ result still holds.
      - The window runs from the end of sector j to the end of sector j + 16 m, at the same phase of the
        period.
      - window of the bench run ``workload``
-     - passes, 514.75 MB/s a position at P = 6 (release 1.1, sign-off goals)
+     - passes, 514.75 MB/s a position at P = 6 (release 1.3, sign-off goals)
    * - R8
      - In capture, four aligned scan clocks from separate pins gave hold between the top and engines 1 to 3
        no common-path credit (about 56 ps of derate on 560 ps of insertion, -4 ps of hold at FF before any
@@ -93,8 +96,8 @@ result still holds.
      - Capture clocks every group from ``scan_clk0`` through a common trunk. The shift constraints add an
        inter-clock uncertainty for tester skew.
      - sign-off hold in capture at both levels, and flat timing in capture
-     - closed: capture hold +37.4 ps at the slow corner and +11.3 ps at the fast in the top's sign-off, and
-       +36.2 ps and +11.2 ps in flat timing (release 1.1), against -27.5 ps flat in top_pass6
+     - closed: capture hold +37.7 ps at the slow corner and +9.8 ps at the fast in the top's sign-off, and
+       +34.6 ps and +9.8 ps in flat timing (release 1.3), against -27.5 ps flat in top_pass6
    * - R9
      - With the staggered waveforms, the aligned capture edge can't follow the last shift edge of group 3
        directly, and a change of ``scan_en`` was never timed.
@@ -102,7 +105,8 @@ result still holds.
      - Every scan clock stays low for one period between shift and capture in both directions, and
        ``scan_en`` changes only then.
      - scan shift simulation on the final netlist
-     - passes on both final netlists, through the engine's 10 chains and the block's 48 (release 1.1)
+     - passes on both final netlists, through the engine's 10 chains and the block's 48, with the block's
+       182 spare flops left off the chains (release 1.3)
    * - R10
      - With every SRAM at its full 3 or 4 mW, the block drew 188 mW on 300 x 200 um (3.1 W/mm2). Scaled from
        the kit's figures, the top alone read 2.5% at peak and 3.2% at 1.25 times peak, and one source point
@@ -110,11 +114,16 @@ result still holds.
      - serious
      - SRAM estimates are scaled by their access rate (about 6% busy at P = 6), the die grows because
        utilization counts the macros (R12), sources are pad-sized, the drop is split 0.4% and 2.0%, and the
-       M8 and M9 straps are sized from a trial IR run.
+       M8 and M9 straps are sized from a trial IR run. In release 1.3 the spine's logic lane has one more M5
+       pair, 1.4 um short of its row ends beside the SRAM column (``flow/top/geometry.tcl``,
+       ``flow/top/pdn.tcl``).
      - sign-off IR at both levels, and the shift-mode IR map
-     - closed: engine 0.257% in the workload and 0.196% in the shift map, top 1.312% in the workload and
-       1.871% in the shift map (group 0, VSS), with M8 and M9 pairs every 7.2 um (release 1.1, record
-       "IR maps")
+     - closed: engine 0.218% in the workload and 0.181% in the shift map, top 1.268% on ``VDD`` and 1.379%
+       on ``VSS`` in the workload and 1.757% in the shift map (group 0, ``VDD``), each within its share
+       (release 1.3, record "IR maps"). The first top of release 1.3 (rebuild_bb54170) read 2.100% on
+       ``VSS`` in group 0 at a clock leaf buffer at the east end of a lane row, where the rails ran 4.85 um
+       past the last M5 pair beside the SRAM column. With the added pair, that map reads 1.471% (record
+       "Top of the respin"). Release 1.1 (rebuild_3b108b1) read 1.871% on it
    * - R11
      - Turned a quarter, ``fakeram7_64x256`` puts its 521 M4 pins, 0.048 um apart, on a horizontal edge,
        where adjacent V4 cuts stand 0.024 um apart against a 0.034 um rule. Only every other pin can be
@@ -124,7 +133,7 @@ result still holds.
        a logic lane of about 17 um.
      - floorplan check in CI, and global routing of the top
      - closed: the three queue SRAMs stand in R0 in one column at x = 179.28 um with a lane of 17.28 um
-       (target checks), and the top routed to no violation (release 1.1)
+       (target checks), and the top routed to no violation (release 1.3)
    * - R12
      - The plan counted utilization without macros (44.8% for a 125 x 95 um engine), while the sign-off
        figure counts cells, taps and macros and reads 57.9% for the same engine.
@@ -132,8 +141,8 @@ result still holds.
      - Utilization counts cells, taps and macros over the core and is measured by the project's own script.
        The engine's core is sized from its synthesized area for 46%, 156.06 x 113.40 um at P = 6.
      - floorplan check in CI, utilization of the routed engine, and the die area goal at RTL freeze
-     - closed: utilization 45.9% (target checks), and the die area goals set at freeze are met with
-       18,136 and 94,928 um2 (sign-off goals, release 1.1)
+     - closed: utilization 46.1% with the engine's 320 spare cells (target checks), and the die area goals
+       set at freeze are met with 18,136 and 94,928 um2 (sign-off goals, release 1.3)
    * - R13
      - A split of 330 ps to an engine pin and 230 ps inside is 588 ps with the late derate, 7 ps under the
        595 ps limit, and RVT clock buffers over about 220 um of tree exceed it.
@@ -141,7 +150,7 @@ result still holds.
      - 300 ps and 250 ps (578 ps derated), LVT clock buffers, and the split checked against the first trial
        tree of each level.
      - the project's insertion-delay script on the final layout
-     - closed: insertion 516.3 ps at most in every mode at both corners (release 1.1), against 686.1 ps in
+     - closed: insertion 513.6 ps at most in every mode at both corners (release 1.3), against 686.1 ps in
        top_pass6. The stage budget is in the specification's section Clock tree
    * - R14
      - The engine's 450 ps outside delay also served as its hold budget, so the engine's flow repaired no
@@ -150,15 +159,15 @@ result still holds.
      - minor
      - A minimum of 0 on the engine's ports for hold.
      - flat timing in every mode at the fast corner
-     - closed: flat hold +11.2 ps at the fast corner and +36.2 ps at the slow corner in every mode
-       (release 1.1)
+     - closed: flat hold +9.8 ps at the fast corner and +34.6 ps at the slow corner in every mode
+       (release 1.3)
    * - R15
      - The clock trees were planned on M5 to M7, while an engine may route only M1 to M6.
      - minor
      - The engine's tree uses M5 and M6, and M7 is used only by the top.
      - sign-off routing layer check of the engine
      - closed: the engine's routing check finds no net above M6, and the project's layer checks pass
-       (release 1.1)
+       (release 1.3)
    * - R16
      - With an insertion delay of about 550 ps (578 ps derated), 360 ps outside and 27 ps of uncertainty, a
        ``dout_*`` path timed from the ``clk`` pin is late on the launching edge alone (965 ps against
@@ -168,8 +177,12 @@ result still holds.
        The egress output registers are placed at the east pins, and the integration notes give the insertion
        delay that the chip must match.
      - sign-off port timing and skew of the top
-     - closed: top setup +47.3 ps in ``func`` at the slow corner with every port path met, the worst at
-       ``dout_data[42]``, and flat setup +49.7 ps (release 1.1)
+     - closed: top setup +44.8 ps in ``func`` at the slow corner with every port path met, the worst at
+       ``loc_data[11]`` into the intake's input slice and the worst output at ``dout_data[125]``
+       (+64.2 ps), and flat setup +34.6 ps on the same ``loc_data[11]`` path (release 1.3). In the engine,
+       the buffers that ``flow/engine/leaf_reach.tcl`` gives registers far from their leaf keep the port
+       register ``u_sbuf/write_pointer`` 26.0 ps from the port registers' mean at the slow corner, within
+       45.5 ps
    * - R17
      - More than 64 sequence numbers can be pending. With engine 1 alone enabled holding sectors 0 to 7
        while the other engines race ahead, locator 69 aliased 5 in a 64-entry table.
@@ -178,14 +191,15 @@ result still holds.
        equal the oldest pending one modulo 128.
      - bench run ``alias`` for the failing case, and ``make formal`` (``tests/formal/run.sh``) and
        ``tests/formal/pdr.sh`` for the two 128-number guards of the intake and the dispatcher.
-     - closed. The ``alias`` run passes on the RTL and both netlists (release 1.1). With 6-bit numbers it
+     - closed. The ``alias`` run passes on the RTL and both netlists (release 1.3). With 6-bit numbers it
        fails, as the record "Cases from the second reading of the plan" shows, which also derives by hand
        that no legal stream reaches either guard. ``make formal`` proves both guards unreachable on
        ``pcse_top`` in functional mode, with each engine reduced to its staging register and every engine,
        data and configuration behaviour left free. The induction step of the 1,989 assertions of the
        invariant set passes one assertion at a time (``tests/formal/split.sh``, Yices), and so does the base
-       case. Mutants of both guards fail as they should, and the intake mutant also fails the split. The
-       proof ran on RTL equal to releases 1.1 and 1.2 (the ECO changes only the engine's merge). It covers
+       case. Mutants of both guards fail as they should, and the intake mutant also fails the split. On the
+       RTL of release 1.3, ``make formal`` from a clone of 9f6a699 gave 5 passed and 0 failed, with the
+       proof passed in 1,295 s and its base case in 28.6 s. It covers
        one reset from power-up and not test mode, and it rests on one solver: of 13 checks run again in
        Z3, 10 passed and 3 timed out (record "Formal checks of the sequence guards")
    * - R18
@@ -197,7 +211,8 @@ result still holds.
      - sign-off IR run of the top
      - closed: the bump script laid one array with the rails alternating, 20 bumps a rail with 150
        source points on ``VDD`` and 120 on ``VSS``, and the top's sign-off checked that its configuration
-       holds the same list. The top's drop is within its share on both rails (release 1.1)
+       holds the same list. The top's functional drop is within its share on both rails, 1.268% on ``VDD``
+       and 1.379% on ``VSS`` (release 1.3). The shift map uses the same sources, and R10 gives its result
    * - R19
      - The plan did not say what data an uncorrectable sector carries, so the bench and the RTL could
        disagree on a sector with a root mismatch or a degree above 40.
@@ -205,7 +220,7 @@ result still holds.
      - A root mismatch keeps the flips found. A degree above 40, and so a malformed locator (degree 63),
        flips nothing and returns raw data. ``dout_uncorrectable`` does not imply raw data.
      - bench run ``uncorrectable``
-     - passes on the RTL and both netlists (release 1.1, sign-off bench and gatesim)
+     - passes on the RTL and both netlists (release 1.3, sign-off bench and gatesim)
    * - R20
      - The routed picture in the README was the viewer's heat map, in which the engines, SRAMs, spine,
        channel and trunks could not be told apart.
@@ -214,7 +229,7 @@ result still holds.
        (``flow/scripts/routed_image.tcl``).
      - ``make engine-final-image`` and ``make top-final-image``
      - closed: ``make signoff`` drew both pictures from the final layouts (``runs/img/pcse_top_final.png``
-       and ``runs/img/pcse_engine_final.png``, release 1.1)
+       and ``runs/img/pcse_engine_final.png``, release 1.3)
    * - R21
      - Capture puts every group on ``scan_clk0``, but the balance set only ``clk``, whose trunk held 131 ps of
        the tree builder's delay buffers that the scan trunks lacked: 227.6 ps of capture skew.
@@ -222,15 +237,16 @@ result still holds.
      - The balance script removes the tree builder's delay buffers on the trunks and balances after the
        multiplexers, where every mode sees it.
      - the project's clock tree script in every mode
-     - closed: capture skew 67.8 ps at the slow corner and 74.4 ps at the fast, against 67.4 ps and
-       74.3 ps in ``func`` (release 1.1)
+     - closed: capture skew 62.1 ps at the slow corner and 63.6 ps at the fast, against 61.7 ps and
+       63.6 ps in ``func`` (release 1.3)
    * - R22
      - The top's core equalled its die, so the south row's VSS rail lay on the die edge with no via, and 399
        pins hung on it.
      - serious
      - The core is one row inside the die at the south and north edges.
      - sign-off grid and IR checks of the top
-     - closed: both supply nets in one piece and both rails analysed (release 1.1, sign-off grid and IR)
+     - closed: both supply nets in one piece and both rails analysed, on a grid with M5 pairs of their own
+       in the side margins and one more in the spine's lane (release 1.3, sign-off grid and IR)
    * - R23
      - The top's repair kept no slew margin, while the engine's 15% margin cleared the same class.
      - minor
@@ -238,19 +254,25 @@ result still holds.
      - sign-off electrical check of the top
      - 244 pins over to 119 (top_pass7), 50 with a 30% margin (release 1.0), then 2 with the repeaters
        kept in place (R31). Closed with repeaters along the global route (R32), with no pin over in any
-       mode or corner and the worst at 0.277 ns (release 1.1)
+       mode or corner and the worst at 0.277 ns on a scan port net (release 1.1, rebuild_3b108b1). In
+       release 1.3 no pin is over. The worst is 0.307 ns at the slow corner, 4% under the limit, at a data
+       input of the intake's coefficient register (``u_intake.coefficient_tail[93]$_DFF_P_/D``), and
+       0.253 ns at the fast corner (``_22064_/C``). The top's own chains read at most 222.2 ps (R32)
    * - R24
      - The data-in and locator paths crossed 170 um of channel with no planned repeaters, and 28 of them
        crossed it two to four times, through repeaters left at the west pins after their logic moved to
        the spine.
      - serious
      - Repeaters whose pins' centroid lies in the spine move there with their logic
-       (``flow/top/channel.tcl``).
+       (``flow/top/channel.tcl``). From release 1.3 the centroid counts the cells at the far ends of a
+       chain of repeaters, so that such a chain comes back with its logic.
      - sign-off setup of the top and flat timing
      - -80.4 to -38.9 ps at the top and -113.1 to -66.3 ps flat (top_pass7), then -29.7 and -52.8 ps and
-       -47.2 ps flat (release 1.0). Closed with the repeaters kept in place (R31): +58.8 ps on the worst
-       data-in port register and +47.3 ps on the worst output port at the top, and +49.7 ps flat
-       (release 1.1). No wire and register budget split has been written
+       -47.2 ps flat (release 1.0). Closed with the repeaters kept in place (R31), +49.7 ps flat in
+       release 1.1 (rebuild_3b108b1). Before the chain rule, ``din_valid`` ran out to the west edge and
+       back through ten repeaters (-123.2 ps at global route, respin_top_1). Release 1.3 reads +79.6 ps on
+       the worst data-in port register, +44.8 ps on the worst locator port register and +64.2 ps on the
+       worst output port at the top, and +34.6 ps flat. No wire and register budget split has been written
    * - R25
      - The engine's placement leaves its northwest nearly empty while the XOR array sits denser than 46%.
      - minor
@@ -258,8 +280,9 @@ result still holds.
        1.9 ps later and spread 3 ps wider with five more buffers, and setup at global route gained 9 ps for
        8% more wire. The placement stays at 0.60.
      - trial engine_r25 against engine pass 9 (the engine record, "Placement density against the tree")
-     - closed: spreading serves neither the tree nor a timing need. The trial is not repeated, and it holds
-       for release 1.1 because the release engine's database equals that of engine pass 9
+     - closed: spreading serves neither the tree nor a timing need. The trial was made on the layout of
+       engine pass 9, which release 1.1 kept. It is not repeated for release 1.3, whose engine is a new
+       layout at the same density of 0.60
    * - R26
      - Skew across the hierarchy matched means only: the top's registers start at 450.8 ps while
        ``u_engine1``, whose routed branch is 35 ps longer than the others, ends at 565.6 ps.
@@ -267,7 +290,10 @@ result still holds.
      - The balance script brings each engine pin to the latest before matching the top.
      - the project's clock tree script
      - 114.8 ps in ``func`` (top_pass7). Closed with a buffer beside each engine pin as well (R27), 67.4 ps
-       in ``func`` at the slow corner and at most 74.4 ps in every mode at both corners (release 1.1)
+       in ``func`` at the slow corner in release 1.1 (rebuild_3b108b1). Release 1.3 reads 61.7 ps in
+       ``func`` at the slow corner and at most 63.6 ps in every mode at both corners. The balance script
+       leaves the spare flops out of the top's mean, because their tied clocks have no arrival, which
+       stopped the tree stage of the spare cell trial
    * - R27
      - The branch buffer to each engine's clock pin stood at the multiplexers, 45 to 80 um from the pins,
        and the engine's 22 fF hung on that wire: the routed branch to ``u_engine1`` read 2.45 kohm and 51 ps
@@ -275,8 +301,8 @@ result still holds.
      - serious
      - A BUFx16f beside each engine's clock pin (``flow/top/clock_balance.tcl``).
      - the project's clock tree script
-     - closed: skew 67.4 ps in ``func`` at the slow corner, and every mode passing at both corners
-       (release 1.1)
+     - closed: skew 61.7 ps in ``func`` at the slow corner, and every mode passing at both corners
+       (release 1.3)
    * - R28
      - Slew and hold that the flow met on its estimates missed on the routed wires by a few picoseconds or
        a few percent (the release engine: one pin at 0.3378 ns), and the ECO stage only reported them.
@@ -284,11 +310,13 @@ result still holds.
      - The ECO stage buffers each pin within 5% of the slew limit and each endpoint under its hold margin
        from the flow's own extraction, and routes every signal net again (``flow/scripts/eco.tcl``).
      - sign-off of the ECO'd engine
-     - closed: the engine's ECO stage found 7 pins within 5% of the slew limit and 74 endpoints under
-       5 ps of hold slack and added 75 buffers, after which its own extraction read no pin over the limit
-       and a worst hold slack of 3.5 ps. The engine passes sign-off. The top's stage only reports, and it
-       found no pin within 5% of the slew limit and no hold slack under 3 ps (release 1.1). The top's slew
-       pins of top_pass9 were closed in the flow instead (R32)
+     - closed: the engine's ECO stage found 2 pins within 5% of the slew limit or over it (``scan_out[8]``
+       at 357.3 ps and ``scan_out[6]`` at 327.8 ps) and 3 endpoints under 5 ps of hold slack, and added
+       3 buffers, after which its own extraction read no pin over the limit and a worst hold slack of
+       5.6 ps. The engine passes sign-off. The top's stage only reports. It found one pin within 5% of the
+       slew limit, ``u_intake.coefficient_tail[93]$_DFF_P_/D`` at 307.2 ps, and no hold slack under 3 ps,
+       and left the pin as it was. Sign-off reads it at 0.307 ns, under the limit (release 1.3). The top's
+       slew pins of top_pass9 were closed in the flow instead (R32)
    * - R29
      - The engine's timing views state no slew limit at its input pins, so sign-off does not judge the slew
        that the top drives into them; a trial top read up to 1.82 ns at ``u_engine1/scan_in[1]``.
@@ -297,17 +325,21 @@ result still holds.
        (``flow/scripts/write_views.tcl``, ``flow/handoff/liberty_supply.py``).
      - sign-off electrical check of the top, which now judges the engine pins
      - closed: every signal input of the engine's views carries the 320 ps limit, and the top's electrical
-       check finds no pin over it in any mode or corner (release 1.1)
+       check finds no pin over it in any mode or corner (release 1.3)
    * - R30
      - The top's detailed router left one M6 short at the east edge of ``u_engine0`` after 57 iterations in
        the release build.
      - serious
-     - None. The detailed router of top_pass9 reached 0 violations in 27 iterations, after lingering near
-       100 on the din and loc pins at the west edge, where the M5 straps' via stacks stand at x = 0.3 um.
+     - None up to release 1.1. The detailed router of top_pass9 reached 0 violations in 27 iterations,
+       after lingering near 100 on the din and loc pins at the west edge, where the M5 straps' via stacks
+       stand at x = 0.3 um. In release 1.3 each side margin has its own M5 pair at its inner side, 2.64 um
+       from the die edge, and the south pins keep 0.12 um from every M5 strap (``flow/top/geometry.tcl``,
+       ``flow/top/pdn.tcl``, ``flow/top/pins.tcl``).
      - sign-off routing and DRC checks of the top
-     - closed: the detailed router reached 0 violations in 27 iterations and 1 h 24 min, and routing and
-       DRC pass (release 1.1). It stayed between 59 and 175 violations for 16 of those iterations, much as
-       top_pass9 lingered near 100 at the west-edge straps
+     - closed: the detailed router reached 0 violations in 7 iterations (9,779, 1,877, 1,906, 177, 6, 1
+       and 0 violations) in a route step of 43 min, and routing and DRC pass (release 1.3). Release 1.1
+       (rebuild_3b108b1) took 27 iterations and stayed between 59 and 175 violations from its fourth to
+       its twentieth, much as top_pass9 lingered near 100 at the west-edge straps
    * - R31
      - The fence script sent every flow repeater that lay over an engine or across the fence's edge to the
        spine with the logic, so 493 repeaters of release 1.0 moved 30 to 117 um at legalization, and the
@@ -317,8 +349,8 @@ result still holds.
        (``flow/top/channel_fence.tcl``). Repeaters that the global route's repair adds over an engine are
        still placed by the legalizer alone.
      - sign-off setup and slew of the top, flat timing
-     - closed: setup from -52.8 ps (release 1.0) to +47.3 ps and no slew pin over (release 1.1). The
-       2 slew pins that top_pass9 left had another cause (R32)
+     - closed: setup from -52.8 ps (release 1.0) to +47.3 ps (release 1.1, rebuild_3b108b1) and +44.8 ps
+       (release 1.3), with no slew pin over. The 2 slew pins that top_pass9 left had another cause (R32)
    * - R32
      - Two scan inputs of the top's own chains were buffered from the south margin straight to the channel
        across ``u_engine2``. The global route went round the engine, up the spine's west edge on M2 and M3,
@@ -327,7 +359,12 @@ result still holds.
      - serious
      - A step after the global route's repair puts a repeater every 100 um along the route of each net
        whose load is within 10% of its slew limit, on free sites off the macros
-       (``flow/top/route_slew.tcl``).
+       (``flow/top/route_slew.tcl``). From release 1.3 each of the top's chains runs out and back along a
+       strip of the spine from its corner ports (``flow/scripts/scan_stitch.tcl``).
      - sign-off electrical check of the top
-     - closed: the step put the same three repeaters on the spine's west edge, and no pin is over the
-       limit, worst 0.277 ns (release 1.1)
+     - closed: in release 1.1 (rebuild_3b108b1) the step put the same three repeaters on the spine's west
+       edge, and the worst pin read 0.277 ns on a scan port net. In release 1.3 no load pin came within 10%
+       of its limit after the global route, so the step put none, and no pin is over the limit. The worst
+       slew on the top's own chains is 222.2 ps at ``wire6573/A``, 30.6% under the limit
+       (``make scan-slew``), against 277.2 ps and 13.4% in release 1.1. The top's worst pin, 0.307 ns, is
+       on a logic net (R23)

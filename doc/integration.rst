@@ -5,36 +5,50 @@ Pachino-CSE is the BCH Chien search and correction block of the SSD controller. 
 (``pcse_top``) that contains four hardened engines (``pcse_engine``, instances ``u_engine0`` to
 ``u_engine3``), built in ASAP7 for 1.1 GHz. Your controller carries four instances of the block, one for
 every four flash channels. Each instance tests 6 positions a visit and sustains 3.09 GB/s, which the
-testbench's workload run measures at 3088.5 MB/s on the RTL (release 1.1, sign-off bench). Its ports,
+testbench's workload run measures at 3088.5 MB/s on the RTL (release 1.3, sign-off bench). Its ports,
 packets and flow control are given in the interface specification. These notes give what you need to place,
 clock, reset, test and power it.
 
-Both levels are signed off. Release 1.1 is commit 3b108b1, and its design, constraints and flow are those of
-commit e082fed (engine_pass9 and top_pass10). It was built from a clean checkout by one ``make signoff``
-(run name rebuild_3b108b1), in which both levels passed sign-off and every one of the project's own checks
-passed. The sign-off tool ended with these lines::
+Release 1.3 is the delivered release. It is a full-layer respin of the engine and the top, built from a
+clean checkout of commit 9f6a699 by one ``make signoff`` (run name rebuild_9f6a699), in which both levels passed
+sign-off and every one of the project's own checks passed. The sign-off tool ended with these lines::
 
-    SIGNOFF PASS pcse_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcse_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS pcse_top: 31 passed; not applicable: frozen, antenna, faults
 
-Release 1.2 is commit 31fa25e. It changes one rule of the interface, when ``dout_over_threshold`` is set,
-and was made as an ECO on release 1.1's routed engine. One ``make signoff-eco`` from a clean checkout of that
-commit (run name eco_threshold_31fa25e) gave SIGNOFF PASS on the ECO engine and on the top that holds it,
-and every one of the project's checks passed on its layouts. Section "Threshold ECO (release 1.2)" gives
-what changed and what you must take again.
+Release 1.3 carries the threshold rule of release 1.2 in its sources, so ``dout_over_threshold`` is set when
+``dout_errors`` is at least the threshold in force, as the interface specification gives it. Both levels
+were placed and routed again, so every view is new and every measured figure was taken again. Beyond that,
+these changes reach you:
 
-Every measured figure below is from the release 1.1 build and is labelled "release 1.1", because release
-1.2 leaves the top's layout as it is and changes the engine's figures by less than their rounding, except
-where section "Threshold ECO (release 1.2)" says otherwise. A figure that names another run was not
-measured again on the release build, and its row says why. A figure without a run is a limit of the
-specification, or is planned or derived as its row says. No item is open.
+- Both levels hold spare cells for a later metal-only change, 320 in each engine and 176 at the top
+  (section Spare cells).
+- ``scan_in[9]`` to ``scan_in[47]`` and all 48 ``scan_out`` pins have moved east on the south edge, so
+  that every south pin keeps 0.12 um from the M5 straps of the top's grid (section Pins). Every other pin
+  of both levels is where releases 1.1 and 1.2 had it.
+- The top's own chains connect its flops in a new order, out along a strip of the spine and back to the
+  corner. Their lengths are unchanged, but patterns generated from an earlier netlist do not apply
+  (section Scan test).
+
+Every measured figure below is from the release build (rebuild_9f6a699) and is labelled "release 1.3". A figure
+labelled with an earlier release is that release's own figure. A figure without a run is a limit of the
+specification, or is planned or derived as its row says.
+
+Two releases came before release 1.3. Release 1.1 is commit 3b108b1, whose design, constraints and flow
+are those of commit e082fed. One ``make signoff`` from a clean checkout (run name rebuild_3b108b1) gave
+SIGNOFF PASS on both levels, and every project check passed.
+
+Release 1.2 is commit 31fa25e. It changed one rule of the interface, when ``dout_over_threshold`` is set,
+by an ECO on release 1.1's routed engine. One ``make signoff-eco`` from a clean checkout (run name
+eco_threshold_31fa25e) gave SIGNOFF PASS on the ECO engine and on the top that holds it. Section "Threshold
+ECO (release 1.2)" says what remains of it.
 
 Outline and layers
 ------------------
 
-The block is a rectangle of 378.864 x 250.56 um (94,928 um2, release 1.1) against an outline goal of at most
+The block is a rectangle of 378.864 x 250.56 um (94,928 um2, release 1.3) against an outline goal of at most
 96,500 um2. The engines stand in two rows with a vertical spine between the columns, which holds the top's
-logic and its three queue SRAMs, and a plain channel of 11.88 um (release 1.1) between the rows. The top's
+logic and its three queue SRAMs, and a plain channel of 11.88 um (release 1.3) between the rows. The top's
 standard cell rows start one row (0.27 um) inside the die at the south and north edges.
 
 .. list-table::
@@ -48,7 +62,7 @@ standard cell rows start one row (0.27 um) inside the die at the south and north
    * - ``u_engine0``
      - northwest
      - R0
-     - 157.68 x 115.02 um (release 1.1)
+     - 157.68 x 115.02 um (release 1.3)
    * - ``u_engine1``
      - northeast
      - MY
@@ -69,9 +83,10 @@ Pins
 ----
 
 Every signal pin of the top is a rectangle 0.192 um deep and 0.024 um wide on the die edge, on every second
-track, so adjacent pins of a group stand 0.096 um apart. The coordinates are pin centers in um from the die's
-southwest corner, read from the final layout of release 1.1. Within each group the pins follow in dictionary
-order (``din_data[0]``, ``din_data[1]`` and so on, then the scalars).
+track, so adjacent pins of a group stand 0.096 um apart, except where a south pin skips an M5 strap pair.
+The coordinates are pin centers in um from the die's southwest corner, read from the final layout of
+release 1.3. Within each group the pins follow in dictionary order (``din_data[0]``, ``din_data[1]`` and so
+on, then the scalars).
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +126,15 @@ order (``din_data[0]``, ``din_data[1]`` and so on, then the scalars).
      - south, at the southwest corner
      - M5
      - 48
-     - y = 0.096, x from 1.740 (``scan_in[0]``) to 6.252 (``scan_in[47]``)
+     - y = 0.096, x from 1.740 (``scan_in[0]``) to 7.260 (``scan_in[47]``), in three runs: ``scan_in[0]``
+       to ``scan_in[8]`` from 1.740, ``scan_in[9]`` to ``scan_in[34]`` from 3.084 and ``scan_in[35]`` to
+       ``scan_in[47]`` from 6.108
    * - ``scan_out[47:0]``
      - south, at the southwest corner
      - M5
      - 48
-     - y = 0.096, x from 6.348 (``scan_out[0]``) to 10.860 (``scan_out[47]``)
+     - y = 0.096, x from 7.356 (``scan_out[0]``) to 12.348 (``scan_out[47]``), in two runs: ``scan_out[0]``
+       to ``scan_out[37]`` from 7.356 and ``scan_out[38]`` to ``scan_out[47]`` from 11.484
    * - ``VDD``, ``VSS``
      - over the die
      - M8, M9
@@ -127,6 +145,13 @@ The two west groups meet at the middle of the channel (y = 125.28 um), so the lo
 straight into the channel that carries them to the intake. The corrected stream leaves from the east end of
 the same channel.
 
+The south pins keep at least 0.12 um from the top's M5 straps. Near the corner these stand in pairs at
+x = 2.64 to 2.952, 5.64 to 5.952 and 11.04 to 11.352 um, and each pair leaves a gap in the run of pins. In
+release 1.1 the pins stood in one run without gaps, so ``scan_in[9]`` to ``scan_in[34]`` have moved east by
+0.48 um, ``scan_in[35]`` to ``scan_in[47]`` and ``scan_out[0]`` to ``scan_out[37]`` by 1.008 um, and
+``scan_out[38]`` to ``scan_out[47]`` by 1.488 um. The other pins of the top and every pin of the engine
+keep their release 1.1 positions.
+
 Each engine has all its pins on its east edge in R0, on M4 at the same 0.096 um step, from the south end
 in this order. The orientations above turn every engine's pin edge toward the spine.
 
@@ -135,7 +160,7 @@ in this order. The orientations above turn every engine's pin edge toward the sp
    :widths: 30 70
 
    * - group
-     - position on the engine's east edge in R0 (release 1.1)
+     - position on the engine's east edge in R0 (release 1.3)
    * - ``loc_*``
      - y from 2.892 to 15.372 um
    * - ``din_*``, with ``din_free``
@@ -173,40 +198,40 @@ tree must match.
      - run
    * - mean clock arrival at the top's registers, which include every port register, from the ``clk`` pin
        (the reference of the port budgets)
-     - 432.2 ps
-     - 336.9 ps
-     - 287.8 ps
-     - release 1.1, sign-off
+     - 437.8 ps
+     - 341.3 ps
+     - 291.4 ps
+     - release 1.3, sign-off
    * - late clock arrival at every register of the block, earliest to latest, from the ``clk`` pin
-     - 448.9 to 516.3 ps
+     - 452.0 to 513.6 ps
      - not measured
-     - 294.5 to 368.9 ps
-     - release 1.1, clock tree script
+     - 296.4 to 360.0 ps
+     - release 1.3, clock tree script
    * - mean clock arrival at an engine's registers, from the engine's ``clk`` pin
-     - 222.8 ps
-     - 173.9 ps
-     - 149.4 ps
-     - release 1.1, engine sign-off
+     - 227.8 ps
+     - 177.9 ps
+     - 152.9 ps
+     - release 1.3, engine sign-off
    * - insertion delay to the latest register (limit 595 ps)
-     - 516.3 ps
+     - 513.6 ps
      - not measured
-     - 368.9 ps
-     - release 1.1, clock tree script
+     - 360.0 ps
+     - release 1.3, clock tree script
    * - skew across the hierarchy (limit 100 ps)
-     - 67.4 ps
+     - 61.7 ps
      - not measured
-     - 74.3 ps
-     - release 1.1, clock tree script
+     - 63.6 ps
+     - release 1.3, clock tree script
    * - skew of the top's port registers from their mean (limit 45.5 ps)
-     - 21.3 ps
-     - 20.3 ps
-     - 19.9 ps
-     - release 1.1, sign-off
+     - 20.9 ps
+     - 20.2 ps
+     - 20.7 ps
+     - release 1.3, sign-off
 
 The clock tree script reads the late arrival with the late derate, so its figures stand above the sign-off
 means. The scan clocks' figures are in section Scan clocks.
 
-The tree is designed to 575 ps of insertion and 90 ps of skew at the slow corner. In release 1.1 both are
+The tree is designed to 575 ps of insertion and 90 ps of skew at the slow corner. In release 1.3 both are
 within their design figures and their limits in every mode at both corners. A buffer beside each engine's
 clock pin drives the engine's load, and the balance script brings the engine pins together and matches the
 top's registers to the engines'.
@@ -249,21 +274,21 @@ within it.
      - fast corner
      - run
    * - mean arrival of ``scan_clk0`` at the top's registers, ``shift``
-     - 431.1 ps
-     - 287.3 ps
-     - release 1.1, sign-off
+     - 434.7 ps
+     - 289.5 ps
+     - release 1.3, sign-off
    * - mean arrival of ``scan_clk0`` at the top's registers, ``capture``
-     - 429.0 ps
-     - 285.8 ps
-     - release 1.1, sign-off
+     - 432.7 ps
+     - 287.9 ps
+     - release 1.3, sign-off
    * - insertion delay and skew, ``shift``
-     - 501.1 to 511.3 ps, skew 62.3 ps on ``scan_clk0`` and 54.3 ps on the others
-     - 356.8 to 365.2 ps, skew 70.1 ps on ``scan_clk0`` and 54.0 ps on the others
-     - release 1.1, clock tree script
+     - 497.5 to 506.6 ps, skew 56.6 ps on ``scan_clk0`` and 44.9 ps on the others
+     - 346.5 to 354.8 ps, skew 59.4 ps on ``scan_clk0`` and 38.3 ps on the others
+     - release 1.3, clock tree script
    * - insertion delay and skew, ``capture``
-     - 515.1 ps, skew 67.8 ps
-     - 368.2 ps, skew 74.4 ps
-     - release 1.1, clock tree script
+     - 510.3 ps, skew 62.1 ps
+     - 357.9 ps, skew 63.6 ps
+     - release 1.3, clock tree script
 
 Port budgets
 ------------
@@ -314,9 +339,10 @@ that each input is driven by a ``BUFx4_ASAP7_75t_L`` and that each output drives
      - 522 ps
      - the locked limits
 
-The layout meets the inside time on every port. In release 1.1 the top's sign-off reads +58.8 ps of setup
-at the slow corner on the worst input path (``din_data[82]`` to its port register) and +47.3 ps on the worst
-output path (``dout_data[42]``), and flat timing reads +49.7 ps in ``func`` at the slow corner.
+The layout meets the inside time on every port. In release 1.3 the top's sign-off reads +44.8 ps of setup
+at the slow corner on the worst input path (``loc_data[11]`` to its port register) and +64.2 ps on the worst
+output path (``dout_data[125]``). Flat timing reads +34.6 ps in ``func`` at the slow corner on the same
+input path, with the port budgets counted from the mean arrival over all the block's registers.
 
 ``rst_n`` is asynchronous at the pin, and the constraints bound its path from the pin to the synchronizer to
 one period. In functional mode ``test_mode`` and ``scan_en`` must be tied to 0. The scan inputs may move
@@ -364,7 +390,8 @@ Scan test
 Every register is a scan flop, and the block has 48 chains, which stay inside one engine or the top. The
 scan flops have only an inverted output, so the chains invert, and your patterns must be generated from
 the final netlist. The chain lengths below were traced by the scan shift simulation on the final netlists of
-release 1.1 (22,435 flops in all), and the simulation passes on every chain.
+release 1.3 (22,435 flops in all), and the simulation passes on every chain. The 182 spare flops of the block
+(40 in each engine and 22 at the top) are on no chain (section Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +430,12 @@ release 1.1 (22,435 flops in all), and the simulation passes on every chain.
 
 The longest chain sets the shift length, at least 473 shift cycles a pattern (2.37 us at 200 MHz).
 
+Each of the top's chains takes a strip of the spine. It starts at the flop nearest its ``scan_in`` pin, runs
+north along the strip's west half and comes back south along its east half to the flop nearest its
+``scan_out`` pin. This order is new in release 1.3. The chains of both levels are stitched by location, and
+both levels were placed again, so the flops along every chain can differ from those of release 1.1 although
+the lengths are the same. Generate your patterns from the netlists of release 1.3.
+
 Hold ``test_mode`` at 1 for the whole test. The reset synchronizer is then bypassed and ``rst_n`` acts as an
 ordinary input. Each pattern follows this protocol.
 
@@ -438,7 +471,7 @@ Supply
 ~~~~~~
 
 ``VDD`` and ``VSS`` enter from flip-chip bumps on one 50 um array over the whole block, with the two rails on
-alternating sites. The die of release 1.1 takes 8 x 5 = 40 sites, 20 a rail, each with a 16 um pad. Site
+alternating sites. The die of release 1.3 takes 8 x 5 = 40 sites, 20 a rail, each with a 16 um pad. Site
 centers are at x = 14.432 + 50 i um (i = 0 to 7) and y = 25.28 + 50 j um (j = 0 to 4). A site is ``VDD`` when
 i + j is even and ``VSS`` when it is odd, so the southwest site is ``VDD``.
 
@@ -478,29 +511,29 @@ and 0.77 V (fast corner, 0 C). The drop from your supply to the bumps is not par
      - source
    * - one block at the peak workload (four engines correcting full-degree locators while their buffers fill
        and drain)
-     - 120.7 mW
-     - release 1.1, sign-off power on the workload
+     - 120.1 mW
+     - release 1.3, sign-off power on the workload
    * - of which each engine
-     - 27.19 mW
-     - release 1.1, sign-off power on the workload
+     - 27.08 mW
+     - release 1.3, sign-off power on the workload
    * - of which the top's own cells and queue SRAMs
-     - 11.9 mW
+     - 11.8 mW
      - derived from the two rows above
    * - current of one block at the peak workload, and at 1.25 times it
-     - 172 mA and 216 mA
-     - derived from 120.7 mW at 0.7 V
+     - 172 mA and 214 mA
+     - derived from 120.1 mW at 0.7 V
    * - average current a ``VDD`` bump at the peak workload
      - 8.6 mA
      - derived, 172 mA over 20 bumps
    * - four blocks at the peak workload
-     - 483 mW
-     - derived from release 1.1
+     - 480 mW
+     - derived from release 1.3
    * - one block in shift, averaged over the period (200 MHz, 50% data toggle)
-     - 45.9 mW (group 0 18.0 mW, groups 1 to 3 9.3 mW each)
-     - release 1.1, shift IR script
+     - 45.8 mW (group 0 17.9 mW, groups 1 to 3 9.3 mW each)
+     - release 1.3, shift IR script
    * - load while one group shifts (four times its average, the other groups at leakage)
-     - 73.71 mW (group 0), 39.35 mW (groups 1 to 3)
-     - release 1.1, shift IR script
+     - 73.36 mW (group 0), 39.23 mW (groups 1 to 3)
+     - release 1.3, shift IR script
 
 IR drop
 ~~~~~~~
@@ -525,37 +558,38 @@ reported.
    * - ``pcse_engine``
      - functional
      - 0.4%
-     - 0.255%
-     - 0.257%
-     - release 1.1, sign-off
+     - 0.218%
+     - 0.218%
+     - release 1.3, sign-off
    * - ``pcse_top``
      - functional
      - 2.0%
-     - 1.233%
-     - 1.312%
-     - release 1.1, sign-off
+     - 1.268%
+     - 1.379%
+     - release 1.3, sign-off
    * - ``pcse_engine``
      - shift
      - 0.4%
-     - 0.193%
-     - 0.196%
-     - release 1.1, shift IR script
+     - 0.166%
+     - 0.181%
+     - release 1.3, shift IR script
    * - ``pcse_top``
-     - shift, worst group
+     - shift, group 0
      - 2.0%
-     - 1.571% (group 0)
-     - 1.871% (group 0)
-     - release 1.1, shift IR script
+     - 1.757%
+     - 1.471%
+     - release 1.3, shift IR script
    * - ``pcse_top``
      - shift, groups 1 to 3
      - 2.0%
-     - 1.240% to 1.457%
-     - 1.353% to 1.614%
-     - release 1.1, shift IR script
+     - 1.236% to 1.457%
+     - 1.349% to 1.600%
+     - release 1.3, shift IR script
 
-Every map is within its share. In the top's shift maps of groups 1 to 3 the worst engine supply pin reads
-nearly the whole drop, so the drop is set by the top's grid over the engines. Group 0's worst point is in the
-dispatcher's logic in the spine. The maps are drawn from release 1.1
+Every map of release 1.3 is within its share. The worst shift drop of the top is 1.757% on ``VDD`` in group
+0, at a buffer in the spine's logic lane. In the top's shift maps of groups 1 to 3 the worst engine supply
+pin reads nearly the whole drop, which means that the drop is set by the top's grid over the engines.
+``make ir-maps`` draws the maps of release 1.3
 (``runs/img/pcse_engine_ir_vdd.png``, ``pcse_engine_ir_vss.png``, ``pcse_top_ir_vdd.png``,
 ``pcse_top_ir_vss.png``, ``pcse_engine_shift_ir.png`` and ``pcse_top_shift_ir.png``).
 
@@ -588,26 +622,221 @@ an access every cycle, scaled by the access rate that the workload shows.
      - 0.7 mW an engine
      - 0.1 mW for the three
    * - power in sign-off, from the kit's Liberty at the workload's activity
-     - release 1.1, sign-off power
+     - release 1.3, sign-off power
      - 0.27 to 0.30 mW each (0.13 mW of it leakage), 1.10 mW an engine
      - 0.14 mW each (0.13 mW of it leakage), 0.43 mW for the three
    * - power in the shift map, at an access every 909 ps cycle scaled to the 5 ns period
-     - release 1.1, shift IR script
+     - release 1.3, shift IR script
      - 0.545 mW each
      - 0.727 mW each
 
 Neither sign-off configuration sets a correction of the SRAM power (``power.macro_mw``), so the sign-off
 figures carry the kit's values, which lie above the scaled estimates of the specification.
 
+Spare cells
+-----------
+
+Both levels hold spare cells, so that a later change of the logic can be made in the metal and via layers
+alone. The spares stand in clusters. A cluster holds the gates and flops below and one
+``TIELOx1_ASAP7_75t_L``, whose output holds every input of the cluster at 0, the flops' data and clock pins
+included. Every output is left open. The Pachino-CSE specification derives the mix, the count and the
+placement in its section Spare cells.
+
+The counts are those that ``make targets`` read from the final layouts of release 1.3 (its ``spare-count``
+lines), by type and region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10
+
+   * - cell
+     - engine ``core``
+     - engine ``merge``
+     - engine ``sbuf``
+     - top ``core``
+     - top ``intake``
+     - top ``dispatch``
+     - top ``egress``
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 24
+     - 12
+     - 4
+     - 10
+     - 4
+     - 4
+     - 4
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 24
+     - 12
+     - 4
+     - 10
+     - 4
+     - 4
+     - 4
+   * - ``INVx1_ASAP7_75t_R``
+     - 24
+     - 12
+     - 4
+     - 10
+     - 4
+     - 4
+     - 4
+   * - ``AO21x1_ASAP7_75t_R``
+     - 12
+     - 6
+     - 2
+     - 5
+     - 2
+     - 2
+     - 2
+   * - ``OA21x2_ASAP7_75t_R``
+     - 12
+     - 6
+     - 2
+     - 5
+     - 2
+     - 2
+     - 2
+   * - ``AO22x1_ASAP7_75t_R``
+     - 12
+     - 6
+     - 2
+     - 10
+     - 4
+     - 4
+     - 4
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 12
+     - 6
+     - 2
+     - 5
+     - 2
+     - 2
+     - 2
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 24
+     - 12
+     - 4
+     - 5
+     - 2
+     - 2
+     - 2
+   * - ``BUFx2_ASAP7_75t_L``
+     - 12
+     - 6
+     - 2
+     - 5
+     - 2
+     - 2
+     - 2
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 24
+     - 12
+     - 4
+     - 10
+     - 4
+     - 4
+     - 4
+   * - ``TIELOx1_ASAP7_75t_L`` (one a cluster)
+     - 12
+     - 6
+     - 2
+     - 5
+     - 2
+     - 2
+     - 2
+   * - all spares
+     - 192
+     - 96
+     - 32
+     - 80
+     - 32
+     - 32
+     - 32
+
+An engine holds 320 spares in 20 clusters and the top 176 in 11, tie cells included. The block holds four
+engines, so it carries 1,456 spare cells. Each cluster takes the free window of two rows nearest a point of
+a regular grid over its region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 56 16
+
+   * - level
+     - region
+     - the box of
+     - grid
+   * - ``pcse_engine``
+     - ``core``
+     - every placed cell of the engine
+     - 4 x 3
+   * - ``pcse_engine``
+     - ``merge``
+     - the correction merge (``u_merge``)
+     - 3 x 2
+   * - ``pcse_engine``
+     - ``sbuf``
+     - the sector buffer's state, beat, pointer and buffer registers
+     - 1 x 2
+   * - ``pcse_top``
+     - ``core``
+     - every placed cell of the spine
+     - 1 x 5
+   * - ``pcse_top``
+     - ``intake``
+     - the intake's enable mask and packet decode registers
+     - 1 x 2
+   * - ``pcse_top``
+     - ``dispatch``
+     - the dispatcher's state, FIFO pointer and valid registers
+     - 1 x 2
+   * - ``pcse_top``
+     - ``egress``
+     - the egress arbiter's grant, wait and valid registers
+     - 2 x 1
+
+A named region (every region but ``core``) is the box that holds the middle 80% of the instances of its
+unit, so that its spares stand beside the logic that later changes touch most. ``make targets`` found every
+cluster of a named region within 10 um of that box.
+
+Every spare is named ``spare_`` followed by its region, its cluster number, its cell in lower case and a
+count within the cluster. For example, ``spare_merge3_nand2x1_2`` is the second ``NAND2x1`` of cluster 3 of
+the merge region. The clusters of each region are numbered from 0 (``spare_core0`` to ``spare_core11`` in
+the engine). The tie cell of a cluster is ``spare_<region><cluster>_tie`` (``spare_merge3_tie``), and it
+drives the net ``spare_<region><cluster>_low`` (``spare_merge3_low``). An engine's spares lie inside each
+engine instance (``u_engine0/spare_core0_tie``). Note that registers inside the units whose names contain
+``spare`` (``spare_data`` and ``spare_valid`` of the ``pcse_skid`` buffers, ``u_egress.spare_beat``) are
+functional logic and not spare cells.
+
+Every spare is placed FIRM, so that no placement step moves it. The gates and the tie cells are
+dont_touch, so that no repair resizes, buffers or removes them. The flops are not, because the clock tree
+builder stops at a dont_touch flop. A spare flop is a ``DFFHQNx1`` without a scan input, and its clock pin
+is on the tie net, so it is on no scan chain and off the clock tree. The clock balance, the clock tree
+script, the shift IR map and the scan shift simulation leave the spare flops out and count them. Your ATPG
+model sees them as non-scan flops whose data and clock are held at 0. ``make targets`` found every input
+and clock pin of release 1.3's spares on its cluster's tie, every output open, no spare flop driving a
+chain, and every spare FIRM with dont_touch on all but the flops.
+
+A metal-only change takes the nearest spare of the right kind, moves its inputs from the tie net to the
+signals that the new logic needs, and joins its output to the load. An input that must stay at 0 keeps the
+tie net, and a constant 1 is the output of a spare inverter, whose input is tied low. A spare flop that
+enters the logic takes its clock from the nearest leaf of the clock tree, which is the net of the leaf
+buffer that clocks the registers around it, so that its arrival matches its neighbours'. It stays off the
+scan chains, so scan test does not reach it. A change inside the engine reaches all four instances,
+because they are one hardened block, and the changed level must pass sign-off again (section Functional
+ECO stages).
+
 Hand-off views
 --------------
 
 You receive these views for ``pcse_engine`` and for ``pcse_top``. ``make handoff`` writes them from the
-final results of both levels and adds a manifest to each folder that names the runs that made them. The
-views of release 1.1 are delivered. ``make handoff`` wrote them from the release build's final layouts of
-both levels, and ``make handoff-check`` passed on them. That check times every netlist in OpenSTA and
-compares it with its timing views, and it loads every layout and abstract in KLayout. No other tool has read
-the views. Each manifest names the run rebuild_3b108b1 and commit 3b108b1 with a clean tree.
+final results of both levels and adds a manifest to each folder that names the run and commit that made them
+and the final results that they were made from. The views of release 1.3 are delivered. ``make handoff`` of
+rebuild_9f6a699 wrote them from the release build's final layouts of both levels, and ``make handoff-check`` loaded
+each once and passed on them. That check holds each manifest to the named run and to those final results,
+times every netlist in OpenSTA and compares it with its timing views, and loads every layout and abstract in
+KLayout. No other tool has read the views. Each manifest names the run rebuild_9f6a699 and commit 9f6a699 with a
+clean tree. Both levels changed in release 1.3, so replace every view of release 1.1 or 1.2 that you hold.
 
 .. list-table::
    :header-rows: 1
@@ -620,14 +849,16 @@ the views. Each manifest names the run rebuild_3b108b1 and commit 3b108b1 with a
    * - LEF
      - abstract of each level, with the top's supply pins on its M8 and M9 straps and the engine's on M6
    * - netlist
-     - final Verilog netlist with the scan chains stitched, with and without supply connections
+     - final Verilog netlist with the scan chains stitched and the spare cells, with and without supply
+       connections
    * - Liberty
      - timing model of each level in ``func``, ``shift`` and ``capture`` at the slow and fast corners. Paths
        through the SRAMs rest on a typical-only model and are estimates.
    * - SDC
      - constraints of each level for each mode and corner
    * - SPEF
-     - extracted parasitics of each level at the slow and fast corners
+     - extracted parasitics of each level at the slow and fast corners. The two files of a level are the
+       same, because the kit has one set of RC rules for both corners.
    * - IR maps
      - pictures of the static drop of each level for the functional and shift loads, drawn from the
        sign-off runs and the shift IR script into ``runs/img/`` rather than by ``make handoff``, with the
@@ -636,42 +867,16 @@ the views. Each manifest names the run rebuild_3b108b1 and commit 3b108b1 with a
 Threshold ECO (release 1.2)
 ---------------------------
 
-Release 1.2 changes one rule: ``dout_over_threshold`` is 1 when ``dout_errors`` is at least the threshold in
-force for the sector's locator, so a threshold of 0 flags every sector. The threshold's field, width, reset
-value (32) and timing of application do not change. The change was made as an ECO on release 1.1's routed
-engine (``runs/release_1.2.rst``). It added 68 cells and removed 30 in the merge's threshold comparison,
-moved no other cell and routed 219 nets again. The top's netlist, placement and wires are unchanged.
+Release 1.2 changed one rule. ``dout_over_threshold`` is 1 when ``dout_errors`` is at least the threshold
+in force for the sector's locator, so a threshold of 0 flags every sector. Release 1.1 set the flag only
+when ``dout_errors`` was greater than the threshold. The threshold's field, width, reset value (32) and
+timing of application did not change. The change was made as an ECO on release 1.1's routed engine. It
+added 68 cells and removed 30 in the merge's threshold comparison and routed 219 nets again, and the
+top's netlist, placement and wires were left as they were (run record "Release 1.2: the threshold ECO").
 
-The interface specification gives the rule as release 1.2 has it (sections Ports of pcse_top and Results).
-Release 1.1 set the flag only when ``dout_errors`` was greater than the threshold.
-
-Take these again. The engine's LEF, the top's ports and the top's LEF do not change.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - view
-     - change
-   * - engine Liberty (every mode and corner), netlist, SPEF and GDS
-     - the ECO's cells and nets. The engine's setup slack is +16.8 ps (release 1.1: +17.2 ps) and hold
-       +11.2 ps, in every mode at both corners
-   * - top GDS
-     - the same top with the ECO engine merged into its stream
-   * - top Liberty (every mode and corner)
-     - written again over the ECO engine's views. The top's own cells and wires are unchanged, and its setup
-       and hold stay at +47.3 ps and +11.3 ps. The top's netlist, LEF and SDC files are byte-equal to
-       release 1.1's, and its SPEF differs only in its date line
-
-In the ECO the detailed router also changed the wiring of 73 nets outside the patch, clock nets among
-them, and the latest engine register's clock arrives 2.1 ps later at the slow corner. Flat timing therefore
-reads setup +47.6 ps (release 1.1: +49.7 ps) on the port path of ``din_data[82]``, and the clock tree's
-insertion delay 516.5 ps with 67.6 ps of skew (release 1.1: 516.3 ps and 67.4 ps). Hold, drop and the shift
-IR map are unchanged.
-
-The views of release 1.2 are delivered. ``make handoff`` wrote them from the release run's ECO layouts, and
-``make handoff-check`` loaded each once and passed. Each manifest names the run eco_threshold_31fa25e and
-commit 31fa25e with a clean tree.
+Release 1.3 carries the rule in its sources, so its engine was synthesized, placed and routed with the
+at-least comparison, and nothing from that ECO needs to be taken again for release 1.3. The interface
+specification gives the rule (sections Ports of pcse_top and Results).
 
 Functional ECO stages
 ~~~~~~~~~~~~~~~~~~~~~
@@ -679,7 +884,9 @@ Functional ECO stages
 Release 1.2's ECO was made by a chain of make stages (``make eco-threshold``) that exists only in its own
 commit, 31fa25e. The two scripts of that chain stay in ``flow/eco`` for the next functional change to a
 routed engine, and you make such a change with the steps below. Each step works in a folder of its own under
-``build/``, so the frozen design's sources, stages and databases stay as they are.
+``build/``, so the frozen design's sources, stages and databases stay as they are. Since release 1.3 both
+levels also hold spare cells (section Spare cells), from which a change that must leave the base layers as
+they are can take its cells.
 
 .. list-table::
    :header-rows: 1
@@ -723,8 +930,7 @@ fault that plants the old behaviour. The two configurations of release 1.2
 Open items
 ----------
 
-No sign-off item is pending, and no item is open. The sequence aliasing guards of the locator queue and
-the dispatcher, the last open item of release 1.1, are proved unreachable on the formal harness of the record
-"Formal checks of the sequence guards". That proof covers one reset from power-up in functional mode.
-Each engine is reduced to its staging register with its timing left free, so every search latency is
-covered. Later resets and test mode are not covered.
+The sequence aliasing guards of the locator queue and the dispatcher, the last open item of release 1.1,
+are proved unreachable on the formal harness of the record "Formal checks of the sequence guards". That
+proof covers one reset from power-up in functional mode. Each engine is reduced to its staging register with
+its timing left free, so every search latency is covered. Later resets and test mode are not covered.

@@ -746,31 +746,42 @@ sites. Each source is a set of points on the M9 straps under the bump's pad, not
 straps come in pairs every 7.2 um, so every pad covers a strap of each rail. The top's floorplan writes
 the sources (``make top-bumps``), and the sign-off configuration of the top includes them. The top's
 sign-off drop check and the shift map feed the grid at these points only (150 for ``VDD`` and 120 for
-``VSS`` in the release 1.2 run, eco_threshold_31fa25e).
+``VSS`` in the release 1.3 run, rebuild_9f6a699).
+
+The first power figures were estimates made before P was chosen. The table now gives the sign-off power of
+release 1.3 (run rebuild_9f6a699) at the typical corner, on the activity of the testbench's workload run. The SRAMs
+have no power data of their own beyond the kit's Liberty, so their rows and every total that holds them
+remain estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 75 25
+   :widths: 55 15 30
 
-   * - load (estimates)
+   * - load at the peak workload
      - mW at TT
-   * - engine logic and clock at the peak workload
+     - estimate before P
+   * - engine logic and clock
+     - 25.98
      - 30
-   * - engine SRAMs, 3 mW each at an access every cycle, about 6% busy
+   * - engine SRAMs, four ``fakeram_256x64`` at the kit's Liberty (estimate)
+     - 1.10
      - 0.7
    * - top logic and clock
+     - 11.34
      - 8
-   * - queue SRAMs, 4 mW each at an access every cycle, under 1% busy
+   * - queue SRAMs, three ``fakeram7_64x256`` at the kit's Liberty (estimate)
+     - 0.43
      - 0.1
    * - block (4 engines and the top)
+     - 120.07
      - 131
 
-The peak workload keeps all engines correcting full-degree locators while their buffers fill and drain.
-The logic figures were estimated before P was chosen and will be replaced by the power run on the workload
-activity. The SRAM powers are estimates from the requirements (3 mW for a 256x64 and 4 mW for a 64x256 at
-an access every cycle), scaled by the access rate that the workload shows. Where the kit's Liberty gives
-another figure, ``power.macro_mw`` makes up the difference. They are marked as estimates wherever they
-appear.
+The peak workload keeps all engines correcting full-degree locators while their buffers fill and drain. An
+engine draws 27.08 mW, of which 6.50 mW is its clock and 0.56 mW leakage. The
+requirements count 3 mW for a 256x64 SRAM and 4 mW for a 64x256 at an access every cycle, which the
+workload's access rate scales to 0.7 mW an engine and 0.1 mW at the top. The kit's Liberty gives more,
+mostly leakage, and the sign-off figures above carry it, because neither sign-off configuration sets
+``power.macro_mw``. The drop analysis uses the same figures.
 
 For the shift map, one group's edge is spread over a quarter period, so that group draws four times its
 average power at 200 MHz with 50% data toggle while the other groups are at leakage. Each group is mapped
@@ -1018,13 +1029,15 @@ IR drop
 Static drop is linear in current, so the limit of 3% at 1.25 times the peak is 3% / 1.25 = 2.4% at the
 measured peak. The limits share it as 0.4% inside an engine and 2.0% from the bumps to the engine pins,
 because the drops of the two levels add. At the estimated 131 mW on 379.94 x 251.64 um, the block draws
-about 1.4 W/mm2.
+about 1.4 W/mm2. The measured 120.1 mW of release 1.3 on its 378.864 x 250.56 um die is 1.27 W/mm2.
 
 Planned and measured values
 ---------------------------
 
-The RTL is complete, the testbench passes on it at P = 6, and the engine is placed. Nothing is routed yet.
-The table gives each figure as measured where a run exists, and as planned or derived otherwise.
+The table was written at RTL freeze, when the testbench passed on the RTL at P = 6, the engine was placed
+and nothing was routed. It gives each figure as measured where a run existed then, and as planned or
+derived otherwise. The rows of the block's power and of the M8 and M9 straps also give the figure of
+release 1.3 (run rebuild_9f6a699). The README gives every other measured figure of that release.
 
 .. list-table::
    :header-rows: 1
@@ -1061,8 +1074,8 @@ The table gives each figure as measured where a run exists, and as planned or de
      - 550 ps (578 ps derated)
      - first trial tree of each level
    * - block power at the peak workload
-     - 131 mW (estimate)
-     - workload activity
+     - 131 mW (estimate); 120.07 mW measured in release 1.3, SRAMs at the kit's Liberty
+     - workload activity; sign-off power of the top at the typical corner (run rebuild_9f6a699)
    * - M8 and M9 strap widths
-     - not yet sized
-     - trial IR run of the top
+     - 1.6 um, with 2.0 um spacing, pairs every 7.2 um (release 1.3)
+     - trial IR runs of the top; ``flow/top/pdn.tcl``

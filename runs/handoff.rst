@@ -6,16 +6,18 @@ Hand-off views
 the sign-off run's parasitics of each level, and the mode constraints in ``constraints/``. It depends on no
 flow stage, so nothing is rebuilt, and it stops with a message when an input is missing, when a run is not
 named, or when the stage stamps of a level show a rebuild under way in its build folder. The views
-recorded here are those of release 1.1, made from the release build (run rebuild_3b108b1, commit 3b108b1)
-in a checkout of the release commit::
+recorded here are those of release 1.3, written by the ``handoff`` step of its release run from a fresh
+clone of commit 9f6a699 (run rebuild_9f6a699), before the picture steps, and checked by its
+``handoff-check`` step. The same targets, run by hand on another build, are::
 
-    make handoff ENGINE_RUN=rebuild_3b108b1 TOP_RUN=rebuild_3b108b1
-    make handoff-check ENGINE_RUN=rebuild_3b108b1 TOP_RUN=rebuild_3b108b1
+    make handoff ENGINE_RUN=rebuild_9f6a699 TOP_RUN=rebuild_9f6a699
+    make handoff-check ENGINE_RUN=rebuild_9f6a699 TOP_RUN=rebuild_9f6a699
 
-``make handoff`` took about 3 minutes on three sessions of one thread each, and ``make handoff-check``
-84 s. Each ``MANIFEST`` names run rebuild_3b108b1 and commit 3b108b1 with a clean tree. The release run's
-own hand-off steps had passed with the same view files, but with manifests that named a dirty tree,
-because the IR map step before them had rewritten its table and pictures (the release record).
+``make handoff`` took 173 s on three sessions of one thread each, and ``make handoff-check`` 84 s. Each
+``MANIFEST`` names run rebuild_9f6a699 and commit 9f6a699 with a clean tree, and the check held each to
+that run and to the final results that the views were made from. Release 1.1's views (rebuild_3b108b1) were
+written again by hand after its run, because its IR map step had rewritten committed files before the
+hand-off step; ``make signoff`` now writes the views first.
 
 Views
 -----
@@ -95,7 +97,7 @@ netlist's ports, and the supply pins with their use and layers. The engine merge
 must have the extent, the cells and the metal geometry of the handed-off engine, so a top built on
 another engine pass fails.
 
-Worst slack in ps from ``make handoff-check`` on the release 1.1 views:
+Worst slack in ps from ``handoff-check`` on the release 1.3 views (rebuild_9f6a699):
 
 .. list-table::
    :header-rows: 1
@@ -106,39 +108,40 @@ Worst slack in ps from ``make handoff-check`` on the release 1.1 views:
      - Setup fast
      - Hold fast
    * - engine ``func``
-     - +17.22
-     - +27.14
-     - +156.32
-     - +11.22
+     - +45.12
+     - +31.94
+     - +195.57
+     - +9.85
    * - engine ``shift``
-     - +4108.22
-     - +27.14
-     - +4247.32
-     - +11.22
+     - +4136.12
+     - +31.94
+     - +4286.57
+     - +9.85
    * - engine ``capture``
-     - +4108.22
-     - +27.14
-     - +4247.32
-     - +11.22
+     - +4136.12
+     - +31.94
+     - +4286.57
+     - +9.85
    * - top ``func``
-     - +47.32
-     - +37.45
-     - +187.97
-     - +11.29
+     - +44.85
+     - +37.69
+     - +166.25
+     - +9.81
    * - top ``shift``
-     - +453.45
-     - +37.45
-     - +741.46
-     - +11.29
+     - +506.30
+     - +37.69
+     - +761.53
+     - +9.81
    * - top ``capture``
-     - +2899.07
-     - +37.45
-     - +3373.89
-     - +11.29
+     - +2876.20
+     - +37.69
+     - +3360.19
+     - +9.81
 
-The worst setup in ``func`` at slow and hold at fast equal sign-off's (engine +17.2 ps and +11.2 ps, top
-+47.3 ps and +11.3 ps). The supply-pin netlists give the same slack as the plain ones. The 224 unannotated
-drivers of the engine and 321 of the top drive no load.
+The worst setup in ``func`` at slow and hold at fast equal sign-off's (engine +45.1 ps and +9.8 ps, top
++44.8 ps and +9.8 ps). The supply-pin netlists give the same slack as the plain ones. The 523 unannotated
+drivers of the engine and 488 of the top drive no load. Release 1.1's views gave engine +17.22 ps and
++11.22 ps and top +47.32 ps and +11.29 ps, with 224 and 321 unannotated drivers.
 
 The check was seen to fail on bad inputs, each in a copy of the hand-off of engine_pass4 and top_pass6:
 
@@ -168,7 +171,7 @@ corner is not written. The SRAMs' Liberty has no supply pins, so the netlists wi
 (top) and eight (engine) link warnings on the SRAM instances, which the check lists and allows. Because the
 views leave derates to the level above, an engine view carries no extra derate for its SRAM paths, which
 sign-off derates by 10%. The top's views sit on the engine's views of their own mode, while the top's
-sign-off uses the engine's views from ``build/views``. In the top's stream of release 1.1, 161 library cells
+sign-off uses the engine's views from ``build/views``. In the top's stream of release 1.3, 162 library cells
 of the engine hold their metal shapes more than once after the merge, with the same geometry. ``make handoff`` writes
 every view again on each run.
 

@@ -13,17 +13,20 @@ have run. The run names are passed in, because no output file records them:
 
 .. code-block:: sh
 
-    make ir-maps ENGINE_RUN=rebuild_3b108b1 TOP_RUN=rebuild_3b108b1
+    make ir-maps ENGINE_RUN=rebuild_9f6a699 TOP_RUN=rebuild_9f6a699
 
 ``TOP_ENGINE_RUN`` names the engine run whose sign-off power the top's sign-off read, and
 ``SHIFT_ENGINE_RUN`` and ``SHIFT_TOP_RUN`` name the runs of the shift map. Each defaults to ``ENGINE_RUN``
 or ``TOP_RUN``, which is right for one clean rebuild. The ``IR_*`` folders default to
 ``build/signoff/pcse_engine``, ``build/signoff/pcse_top`` and ``build/shift_ir``. The figures here come from
-the release 1.1 build (commit 3b108b1), whose ``make signoff`` drew them under the run name rebuild_3b108b1,
-both as signed off and as mapped in shift. Its top has M8 and M9 pairs every 7.2 um. Earlier draws came
-from the build of e082fed (rebuild_e082fed), whose figures equal these, from release 1.0 (rebuild_90d6ec5,
-pairs every 10.8 um, top VSS 1.723% in the workload and 2.257% in shift), engine_pass5 and top_pass7, and
-top_pass6, which had no ``VSS`` result at the top.
+the release 1.3 build (commit 9f6a699), whose ``make signoff`` from a fresh clone drew them under the run
+name rebuild_9f6a699, both as signed off and as mapped in shift. Its top has M8 and M9 pairs every 7.2 um,
+and one more M5 pair in the spine's lane 1.4 um short of its row ends. The working build of a0929dd
+(rebuild_a0929dd) drew the same figures. The first build of the respin (rebuild_bb54170), without that
+pair, read 2.100% on ``VSS`` in the top's group 0 shift map. Release 1.1 (rebuild_3b108b1) read 0.255% and
+0.257% in the engine, 1.233% and 1.312% at the top and 1.871% in the top's shift map (group 0, ``VSS``).
+Earlier draws came from release 1.0 (rebuild_90d6ec5, pairs every 10.8 um, top VSS 1.723% in the workload
+and 2.257% in shift), engine_pass5 and top_pass7, and top_pass6, which had no ``VSS`` result at the top.
 
 SRAM power
 ----------
@@ -106,7 +109,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 27.08
      - 4 x 0.275 mW, access rate 4.55% to 5.41%
      - no, kit Liberty
-     - rebuild_a0929dd
+     - rebuild_9f6a699
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_engine
      - functional workload
@@ -119,7 +122,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 27.08
      - 4 x 0.275 mW, access rate 4.55% to 5.41%
      - no, kit Liberty
-     - rebuild_a0929dd
+     - rebuild_9f6a699
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_top
      - functional workload
@@ -132,7 +135,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 120.07
      - 3 x 0.143 mW, access rate 0.46%
      - no, kit Liberty
-     - rebuild_a0929dd
+     - rebuild_9f6a699
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_top
      - functional workload
@@ -145,7 +148,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 120.07
      - 3 x 0.143 mW, access rate 0.46%
      - no, kit Liberty
-     - rebuild_a0929dd
+     - rebuild_9f6a699
      - sign-off workload test=workload,seed=1 (func, TT)
    * - pcse_engine
      - staggered shift
@@ -158,7 +161,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 37.01
      - 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_a0929dd
+     - rebuild_9f6a699
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_engine
      - staggered shift
@@ -171,7 +174,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 37.01
      - 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_a0929dd
+     - rebuild_9f6a699
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -184,7 +187,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 73.36
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_a0929dd (engines rebuild_a0929dd)
+     - rebuild_9f6a699 (engines rebuild_9f6a699)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -197,7 +200,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 73.36
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_a0929dd (engines rebuild_a0929dd)
+     - rebuild_9f6a699 (engines rebuild_9f6a699)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -210,7 +213,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_a0929dd (engines rebuild_a0929dd)
+     - rebuild_9f6a699 (engines rebuild_9f6a699)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -223,7 +226,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_a0929dd (engines rebuild_a0929dd)
+     - rebuild_9f6a699 (engines rebuild_9f6a699)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -236,7 +239,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_a0929dd (engines rebuild_a0929dd)
+     - rebuild_9f6a699 (engines rebuild_9f6a699)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -249,7 +252,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_a0929dd (engines rebuild_a0929dd)
+     - rebuild_9f6a699 (engines rebuild_9f6a699)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -262,7 +265,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_a0929dd (engines rebuild_a0929dd)
+     - rebuild_9f6a699 (engines rebuild_9f6a699)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
    * - pcse_top
      - staggered shift
@@ -275,7 +278,7 @@ average power with every other instance at leakage. Only the worst shift map of 
      - 39.23
      - 3 x 0.727 mW (4 mW at access rate 1.00), each engine 4 x 0.545 mW (3 mW at access rate 1.00)
      - yes
-     - rebuild_a0929dd (engines rebuild_a0929dd)
+     - rebuild_9f6a699 (engines rebuild_9f6a699)
      - shift, 50% data toggle at 200 MHz, 4.00 x average
 
 .. ir-maps table end

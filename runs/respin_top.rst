@@ -230,8 +230,9 @@ The new pair took the lane's worst ``VSS`` drop down by 0.63 points. The map of 
 The top's worst slew rose to 0.307 ns, 4% under the limit, on a data input of the intake's coefficient
 register. The top's ECO stage reports such pins and leaves them, so it stands as sign-off measured it.
 
-What is next
-------------
+Release run
+-----------
 
-The release run: one ``make signoff`` from a fresh clone of the commit that holds this record, with
-``build/`` empty and without ``SIGNOFF_RECORD``, then ``signoff run --release`` on both levels.
+One ``make signoff`` from a fresh clone of 9f6a699, with ``build/`` empty and without ``SIGNOFF_RECORD``
+(run rebuild_9f6a699), gave SIGNOFF PASS on both levels with every project step passing, and its layouts
+have the same DEF and netlists as this record's (``runs/release_1.3.rst``).

@@ -56,3 +56,5 @@ rebuild_bb54170,pcse_engine,signoff,45.1,0.0,9.8,0,0,5184,34662,46.05,SIGNOFF_RE
 rebuild_bb54170,pcse_top,signoff,49.3,0.0,8.2,0,0,3231,22448,,same run on respin_top_2's placement: detailed route 9720 to 0 violations in 10 iterations; SIGNOFF PASS (30 passed; record written); worst slew 0.266 ns; top chains worst slew 246.2 ps (make scan-slew; release 1.1 277.2 ps); four-state targets scan-sim flat timing (+38.2/+8.2 ps) clock tree passed; shift IR failed at 2.100% VSS group 0 at clkbuf_leaf_1_top_clk (177.3 177.4) where lane rails end 4.85 um past the last M5 pair; handoff refused the run name after HEAD moved
 rebuild_a0929dd,pcse_engine,signoff,45.1,0.0,9.8,0,0,5184,34662,46.05,SIGNOFF_RECORD=1 make signoff in the working build at 8 threads: the engine of rebuild_bb54170 unchanged; SIGNOFF PASS (29 passed; record written); every project step passed
 rebuild_a0929dd,pcse_top,signoff,44.8,0.0,9.8,0,0,3230,22439,,top rebuilt from its floorplan with one more M5 pair 1.4 um short of the lane's row ends: no global route overflow; detailed route 9779 to 0 in 7 iterations; SIGNOFF PASS (30 passed; record written); shift IR group 0 VSS 1.471% (2.100% in rebuild_bb54170) and worst 1.757% (group 0 VDD); worst slew 0.307 ns; top chains worst slew 222.2 ps; flat timing +34.6/+9.8 ps; every project step passed
+rebuild_9f6a699,pcse_engine,signoff,45.1,0.0,9.8,0,0,5184,34662,46.05,release 1.3: make signoff from a fresh clone of 9f6a699 at 8 threads without SIGNOFF_RECORD: SIGNOFF PASS (30 passed; record 16 of 16 against rebuild_a0929dd); DEF netlist LEF and Liberty byte-equal to rebuild_a0929dd; every project step passed
+rebuild_9f6a699,pcse_top,signoff,44.8,0.0,9.8,0,0,3230,22439,,release 1.3: same run; detailed route 9779 to 0 in 7 iterations; SIGNOFF PASS (31 passed; record 18 of 18 against rebuild_a0929dd); ODB DEF and netlist byte-equal to rebuild_a0929dd; flat timing +34.6/+9.8 ps; clock tree 513.6/61.7 ps; shift IR worst 1.757% (group 0 VDD); top chains worst slew 222.2 ps; hand-off manifests clean; every project step passed in 2 h 51 min

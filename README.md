@@ -10,118 +10,97 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed top](runs/img/pcse_top_final.png)
 
-The picture is the routed top of the release 1.3 candidate (run rebuild_a0929dd), drawn on M6 and M7: the
-four engines, the queue SRAMs in the spine, the signal runs through the channel and the spine's logic lane,
-and the clock trunks along the south margin. The routed engine is in `runs/img/pcse_engine_final.png`.
-Releases 1.1 and 1.2 look the same at this scale.
+The picture is the routed top of release 1.3 (run rebuild_9f6a699), drawn on M6 and M7: the four engines,
+the queue SRAMs in the spine, the signal runs through the channel and the spine's logic lane, and the clock
+trunks along the south margin. The routed engine is in `runs/img/pcse_engine_final.png`.
 
 ## Status
 
-**Release 1.1 is signed off.** Release 1.1 is commit 3b108b1 (`runs/release_1.1.rst`). One `make signoff`
-from a fresh clone of that commit, with `build/` empty, at 8 threads and without `SIGNOFF_RECORD` (run
-name rebuild_3b108b1), built both levels to GDS and gave:
+**Release 1.3 is signed off.** Release 1.3 is commit 9f6a699 (`runs/release_1.3.rst`), a full-layer respin
+of both levels:
+- The threshold rule of release 1.2 is in the sources: `dout_over_threshold` is set when `dout_errors` is
+  at least the threshold in force. `rtl/` equals the locked RTL, `threshold_equal` joins the engine's bench
+  list and runs at the top as an extra bench, and the strict comparison, planted as a fault, fails the
+  engine's bench (`tests/cases/strict_threshold.patch`).
+- Spare cells stand in both levels for metal-only changes: 320 in 20 clusters in each engine and 176 in 11
+  at the top, with the prefix `spare_`, as the plan's section Spare cells derives them
+  (`runs/spares_trial.rst`). The floorplan and target checks hold them to the plan, and the integration
+  notes list them by type, count and region.
+- The top's side margins have their own M5 strap pairs clear of the pins, so the top routed to no violation
+  in 7 iterations (release 1.1: 27). The top's chains run out and back from their corner ports, and the worst
+  slew on them fell from 277.2 ps to 222.2 ps (`runs/top_route_scan.rst`, `make scan-slew`).
+- One more M5 pair stands in the spine's lane, 1.4 um short of its row ends, where the first build of the
+  respin read 2.100% of shift drop against the 2.0% share (`runs/respin_top.rst`).
 
-    SIGNOFF PASS pcse_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+One `make signoff` from a fresh clone of 9f6a699, with `build/` empty, at 8 threads and without
+`SIGNOFF_RECORD` (run name rebuild_9f6a699, 2 h 51 min), built both levels to GDS and gave:
+
+    SIGNOFF PASS pcse_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS pcse_top: 31 passed; not applicable: frozen, antenna, faults
 
-Each level's record check compared the rebuild with the figures of e082fed in `runs/signoff.csv` and
-passed. Every project step of that run passed, the hand-off views were built from it and loaded once, and
-`signoff run --release` passed on both levels of the release build. The layouts equal those of e082fed:
-the databases, DEF and netlists of both levels are byte-equal to the working build of e082fed, and
-`strmcmp` finds no difference in either GDS.
+Each level's record check compared the rebuild with the figures of the working build of a0929dd
+(rebuild_a0929dd) in `runs/signoff.csv` and passed, and the layouts are byte-equal to that build's (DEF and
+netlists of both levels, the top's database). Every project step of the run passed: four-state simulation,
+target checks, scan shift simulation, flat timing, clock tree, shift IR, hand-off views with manifests on a
+clean tree and their check, IR maps and pictures. `signoff run --release` then passed on both
+levels of the release build, where the engine's own bench alone catches 29 of 30 and 18 of 20 mutants.
 
-**Release 1.2 is signed off.** It is release 1.1 with one functional change, made as an ECO on release
-1.1's routed engine: `dout_over_threshold` is set when `dout_errors` is at least the threshold in force
-(it was "greater than"), so a threshold of 0 flags every sector. In that release the change was a patch in
-`eco/threshold`, and the ECO was the scripted stage `make eco-threshold` (`runs/release_1.2.rst`). Release
-1.2 is commit 31fa25e. One `make signoff-eco` from a fresh clone of it, with `build/` empty, at 8 threads and
-without `SIGNOFF_RECORD` (run name eco_threshold_31fa25e), rebuilt release 1.1's layouts, made the ECO and
-gave:
-
-    SIGNOFF PASS pcse_engine_threshold: 31 passed; not applicable: antenna, rebuilt, levels
-    SIGNOFF PASS pcse_top_threshold: 32 passed; not applicable: antenna, faults
-
-The ECO added 68 cells and removed 30, as the cone's difference predicted before the run, moved none, and
-routed 219 nets again (146 from the patch, 73 more by the detailed router). The top's netlist, placement
-and wires are unchanged ([frozen] checks of both levels). Every project check passed on the ECO layouts,
-and the hand-off views of that run were loaded once. `signoff run --release` passed on both ECO
-configurations of the release build.
-
-**Release 1.3 is in progress on main and not yet signed off.** It is a full-layer respin of both levels:
-- The threshold rule of release 1.2 is in the sources. `rtl/` equals the locked RTL, `threshold_equal`
-  joins the engine's bench list and runs at the top as an extra bench, and the strict comparison, planted
-  as a fault, fails the engine's bench (`tests/cases/strict_threshold.patch`).
-- Spare cells stand in both levels for metal-only changes: 320 in 20 clusters in the engine and 176 in 11
-  at the top, with the prefix `spare_`, as the plan's section Spare cells derives them
-  (`runs/spares_trial.rst`). The floorplan and target checks hold them to the plan.
-- The top's side margins have their own M5 strap pairs clear of the pins, and the top's chains run out and
-  back from their corner ports (`runs/top_route_scan.rst`).
-- In the engine, a register far from its leaf buffer gets a buffer of its own, which fixed a clock slew
-  miss that the new placement brought (`runs/respin_engine.rst`).
-
-The candidate is signed off in the working build, but its release run has not been made. The engine of
-b66968c and the top of a0929dd passed sign-off and every project step in one `SIGNOFF_RECORD=1 make signoff`
-at 8 threads (run rebuild_a0929dd), which renewed the record in `runs/signoff.csv`:
-
-    SIGNOFF PASS pcse_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS pcse_top: 30 passed; not applicable: frozen, antenna, faults, record
-
-The engine has +45.1 ps of setup and +9.8 ps of hold, the top +44.8 ps and +9.8 ps, and flat timing +34.6 ps
-and +9.8 ps. The first such run (rebuild_bb54170) failed the top's shift IR map at 2.100% against the 2.0%
-share, at a clock leaf buffer on the lane's rails that ran 4.85 um past the last M5 pair beside the SRAM
-column. One more M5 pair there took that map to 1.471% (`runs/respin_top.rst`). In that run the top routed to
-no violation in 7 iterations (release 1.1: 27), and the worst slew on the top's own chains fell from
-277.2 ps to 222.2 ps (`make scan-slew`). The release run, one `make signoff` from a fresh clone of the
-record's commit, and `signoff run --release` on both levels are still to be made, so the tables below are
-still those of releases 1.1 and 1.2.
+**Releases 1.1 and 1.2 stay signed off at their own commits.** Release 1.1 is commit 3b108b1
+(`runs/release_1.1.rst`, run rebuild_3b108b1). Release 1.2 is commit 31fa25e, release 1.1 with the threshold
+rule made as an ECO on its routed engine (`runs/release_1.2.rst`, run eco_threshold_31fa25e). Their figures
+are in the second table below.
 
 `make ci` from a fresh clone of ea2c8cd, with an empty `HOME`, gave 12 passed, 0 failed in 11.5 minutes
-(`.ci/run`). The commits after it change the plan's text and one message of `handoff-check`, which CI does not
-run. `make formal` is not part of CI.
+(`.ci/run`). The commits after it change documents, run records and one message of `handoff-check`, which CI
+does not run. `make formal` is not part of CI; it passed on the RTL of release 1.3 (`runs/formal_guards.rst`).
 
-The table gives the base design's figures, from the release 1.1 run (rebuild_3b108b1), unless its row names
-another run. Release 1.2 changes only the figures in the second table.
+The table gives release 1.3's figures, from its release run (rebuild_9f6a699), unless its row names another
+run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| positions per visit (P) | 6 to 10, nearest 26,000 cells an engine | 6, at 30,737 cells at synthesis (no P comes near) | sizing record in `runs/` |
+| positions per visit (P) | 6 to 10, nearest 26,000 cells an engine | 6, at 30,770 cells at synthesis (no P comes near) | sizing record in `runs/`, engine sign-off |
 | throughput per position | at least 512.5 MB/s | 514.75 MB/s (3088.5 MB/s at P = 6) | bench workload run |
-| bench runs on the RTL | all pass | every run passes (15 of 15 items at the top, 4 of 4 in the engine) | sign-off bench |
+| bench runs on the RTL | all pass | every run passes (12 runs at the top, 2 in the engine's list) | sign-off bench |
 | bench on the synthesized and final netlists | all pass | all pass at both levels | sign-off gatesim |
 | coverage, lines and branches | at least 90% | top 99.7% and 99.7%, engine 100% and 98.7% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | all killed at both levels | sign-off mutants, `runs/mutants.rst` |
-| engine setup and hold, every mode, both corners | met | +17.2 ps and +11.2 ps | engine sign-off |
-| top setup and hold, every mode, both corners | met | +47.3 ps and +11.3 ps | top sign-off |
-| flat timing, both levels' final netlists | met | setup +49.7 ps, hold +11.2 ps in every mode at both corners | flat timing script |
-| insertion delay from the corner pin | at most 595 ps | 516.3 ps in `func`, 515.1 ps in `capture`, 501.1 to 511.3 ps in `shift` at the slow corner | clock tree script |
-| skew across the hierarchy | at most 100 ps | 67.4 ps in `func`, 67.8 ps in `capture`, 54.3 to 62.3 ps in `shift` at the slow corner; 74.3 ps in `func` at the fast corner | clock tree script |
-| port register skew | 45.5 ps | engine 36.7 ps, top 21.3 ps | sign-off clocks |
-| engine static IR drop, functional | 0.4% of the 3% | VDD 0.255%, VSS 0.257% | sign-off ir |
-| top static IR drop, functional | 2.0% of the 3% | VDD 1.233%, VSS 1.312% | sign-off ir |
-| shift IR drop with the stagger | 0.4% an engine, 2.0% the top | engine 0.196%; top 1.871% (group 0, VSS), VDD at most 1.571% | shift IR script |
-| slew | kit limits | none over at either level; top worst 0.277 ns (`wire6582/A`) | sign-off electrical |
+| mutants | 26 of 30, 14 of 20 | all caught at both levels; the engine's own bench alone 29 of 30 and 18 of 20 | sign-off mutants, `runs/mutants.rst` |
+| engine setup and hold, every mode, both corners | met | +45.1 ps and +9.8 ps | engine sign-off |
+| top setup and hold, every mode, both corners | met | +44.8 ps and +9.8 ps | top sign-off |
+| flat timing, both levels' final netlists | met | setup +34.6 ps, hold +9.8 ps in every mode at both corners | flat timing script |
+| insertion delay from the corner pin | at most 595 ps | 513.6 ps in `func`, 510.3 ps in `capture`, 497.5 to 506.6 ps in `shift` at the slow corner | clock tree script |
+| skew across the hierarchy | at most 100 ps | 61.7 ps in `func`, 62.1 ps in `capture`, 44.9 to 56.6 ps in `shift` at the slow corner; 63.6 ps in `func` at the fast corner | clock tree script |
+| port register skew | 45.5 ps | engine 26.0 ps, top 20.9 ps | sign-off clocks |
+| engine static IR drop, functional | 0.4% of the 3% | VDD 0.218%, VSS 0.218% | sign-off ir, `runs/ir_maps.rst` |
+| top static IR drop, functional | 2.0% of the 3% | VDD 1.268%, VSS 1.379% | sign-off ir, `runs/ir_maps.rst` |
+| shift IR drop with the stagger | 0.4% an engine, 2.0% the top | engine 0.181%; top 1.757% (group 0, VDD), VSS at most 1.600% | shift IR script |
+| slew | kit limits | none over at either level; engine worst 0.278 ns, top worst 0.307 ns (`u_intake.coefficient_tail[93]/D`) | sign-off electrical |
 | supply nets in one piece | every supply pin | both levels | sign-off grid |
 | DRC, LVS, routing, antennas, equivalence | clean | clean at both levels (the kit has no antenna rules) | sign-off |
-| SLVT share | at most 32% | engine 1.3%, top 3.3%, block 1.6% | target checks |
-| engine utilization | 46% within 1 point | 45.9% (cells, taps and SRAMs over the core) | target checks |
+| SLVT share | at most 32% | engine 1.5%, top 3.1%, block 1.7% | target checks |
+| engine utilization | 46% within 1 point | 46.1% (cells, spares, taps and SRAMs over the core) | target checks |
 | die area | engine at most 18,400 um2, top at most 96,500 um2 | 18,136 um2 (157.68 x 115.02 um), 94,928 um2 (378.864 x 250.56 um) | sign-off size |
 | plain channel | at most 12 um, wires, repeaters and grid | 11.88 um, no logic cell in it | target checks |
-| scan chains | at most 500 flops, within 10% | 48 chains of 443 to 473 flops; the scan shift simulation passes on both final netlists | scan shift simulation |
+| scan chains | at most 500 flops, within 10% | 48 chains of 443 to 473 flops, spare flops off the chains; the scan shift simulation passes on both final netlists | scan shift simulation |
+| spare cells | by the plan | engine 320 (core 192, merge 96, sbuf 32), top 176 (core 80, intake 32, dispatch 32, egress 32) | target checks |
+| power at the workload, TT | | engine 27.08 mW, block 120.07 mW | sign-off power |
 
-Release 1.2's figures that differ from the base design's, from eco_threshold_31fa25e (commit 31fa25e):
+Releases 1.1 (rebuild_3b108b1) and 1.2 (eco_threshold_31fa25e), where their figures differ from release 1.3's:
 
-| target | specification | release 1.2 | release 1.1 |
+| target | release 1.3 | release 1.2 | release 1.1 |
 |---|---|---|---|
-| ECO cells added, removed, moved | 68, 30, 0 expected from the cone's difference | 68, 30, 0 | |
-| nets routed again | at most 250 (the ECO's own goal) | 219 | |
-| engine setup and hold, every mode, both corners | met | +16.8 ps and +11.2 ps | +17.2 ps and +11.2 ps |
-| top setup and hold | met | +47.3 ps and +11.3 ps, unchanged | +47.3 ps and +11.3 ps |
-| flat timing | met | setup +47.6 ps, hold +11.2 ps | +49.7 ps, +11.2 ps |
-| insertion delay and skew, `func` at the slow corner | at most 595 ps and 100 ps | 516.5 ps and 67.6 ps | 516.3 ps and 67.4 ps |
-| engine cells, cell area, wire length | | 34,627, 5,162.6 um2, 200,709 um | 34,589, 5,159.2 um2, 199,913 um |
-| power, engine and top | | 27.196 mW and 120.694 mW | 27.194 mW and 120.687 mW |
-
-Drop, shift IR, slew, utilization, SLVT share, chains and the top's layout are unchanged.
+| engine setup and hold | +45.1 ps and +9.8 ps | +16.8 ps and +11.2 ps | +17.2 ps and +11.2 ps |
+| top setup and hold | +44.8 ps and +9.8 ps | +47.3 ps and +11.3 ps | +47.3 ps and +11.3 ps |
+| flat timing | +34.6 ps, +9.8 ps | +47.6 ps, +11.2 ps | +49.7 ps, +11.2 ps |
+| insertion delay and skew, `func` at the slow corner | 513.6 ps and 61.7 ps | 516.5 ps and 67.6 ps | 516.3 ps and 67.4 ps |
+| port register skew, engine and top | 26.0 ps, 20.9 ps | 36.6 ps, 21.3 ps | 36.7 ps, 21.3 ps |
+| engine cells, cell area, wire length | 34,662, 5,183.6 um2, 199,075 um | 34,627, 5,162.6 um2, 200,709 um | 34,589, 5,159.2 um2, 199,913 um |
+| top cells, cell area, wire length | 22,439, 3,230.1 um2, 345,688 um | as release 1.1 | 21,907, 3,187.6 um2, 355,002 um |
+| functional drop, engine and top (worst rail) | 0.218%, 1.379% | 0.257%, 1.312% | 0.257%, 1.312% |
+| shift drop, engine and top | 0.181%, 1.757% | 0.196%, 1.871% | 0.196%, 1.871% |
+| top worst slew | 0.307 ns | 0.277 ns | 0.277 ns |
+| power, engine and top | 27.077 mW and 120.073 mW | 27.196 mW and 120.694 mW | 27.194 mW and 120.687 mW |
+| engine utilization, SLVT over the block | 46.1%, 1.7% | 45.9%, 1.6% | 45.9%, 1.6% |
 
 ## What is closed and what is open
 
@@ -132,11 +111,10 @@ reset simulation, the constraints of both levels in all three modes, the scan ch
 simulation, the supply grids in one piece with both levels' functional and shift drop within their shares,
 the clock tree's insertion delay and skew across the hierarchy in every mode at both corners, setup, hold
 and slew at both levels and setup and hold in flat timing in every mode at both corners, the top's routing
-and DRC, the port register skew, the outline goals, sign-off of both levels, and release 1.1: one clean
-`make signoff` with SIGNOFF PASS on both levels and every project step passing, the release bars of
-`signoff run --release` on both levels, and the hand-off views of that build, loaded once. Release 1.2:
-the threshold ECO from one clean `make signoff-eco`, with SIGNOFF PASS on the ECO engine and on the top that
-holds it, every project check passing on the ECO layouts, and their hand-off views, loaded once.
+and DRC, the port register skew, the outline goals, the spare cells of both levels, sign-off of both
+levels, and release 1.3: one clean `make signoff` of 9f6a699 with SIGNOFF PASS on both levels and every
+project step passing, its hand-off views with manifests on a clean tree, loaded once, and the documents
+from that build. Releases 1.1 and 1.2 were closed the same way at their own commits.
 
 The 128-number guards of the locator queue and the dispatcher are proved unreachable on the formal harness
 (`runs/formal_guards.rst`). `make formal` checks the induction step of the 1,989 assertions of the invariant
@@ -146,23 +124,23 @@ and every data and configuration behaviour left free. It rests on Yices alone: o
 Z3, 10 passed and 3 timed out at 600 s.
 
 Open:
-- Release 1.3: the release run from a fresh clone of the record's commit, `signoff run --release` on both
-  levels, its hand-off views, and the documents from that build (the tables here, the plan's power table,
-  the integration notes, the exit criteria and the review table).
-- The top's worst slew in the release 1.3 candidate is 0.307 ns, 4% under the limit, at a data input of the
-  intake's coefficient register. The top's ECO stage only reports it.
-- The ECO's detailed router changed the wiring of 73 nets beyond the 146 that the patch touches, clock
-  nets among them, which raised the latest engine register's clock arrival by 2.1 ps. Holding those wires
-  was not tried.
+- The top's worst slew in release 1.3 is 0.307 ns, 4% under the limit, at a data input of the intake's
+  coefficient register. The top's ECO stage only reports it.
+- Flat setup (+34.6 ps) is 10.2 ps below the top's own sign-off figure (+44.8 ps); the difference was not
+  analysed.
+- No metal-only change has yet been made with the spare cells.
+- In release 1.2, the ECO's detailed router changed the wiring of 73 nets beyond the 146 that the patch
+  touches, clock nets among them. Holding those wires was not tried; `flow/eco` keeps the same scripts.
 - Later resets and test mode are outside the guards' proof, and `tests/formal/pdr.sh`, which runs ABC's
   pdr on the harness, still fails on its two undecided tasks; it was not run on the present invariant set.
 
 ## Rebuilding a release
 
-Each release is rebuilt from its own commit. For release 1.1, clone the repository at 3b108b1, leave
+Each release is rebuilt from its own commit. For release 1.3, clone the repository at 9f6a699, leave
+`build/` empty and run `make signoff`; main's later commits change documents and run records only. For release 1.1, clone the repository at 3b108b1, leave
 `build/` empty and run `make signoff`. For release 1.2, clone it at 31fa25e and run `make signoff-eco`, which
 rebuilds release 1.1's layouts and then makes the ECO. The main branch has the threshold rule in its sources
-and no longer holds the ECO's patch, stages or configurations, so its `make signoff` builds neither release.
+and no longer holds the ECO's patch, stages or configurations, so its `make signoff` builds neither of those two.
 
 ## Tools
 
