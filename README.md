@@ -50,9 +50,8 @@ levels of the release build, where the engine's own bench alone catches 29 of 30
 rule made as an ECO on its routed engine (`runs/release_1.2.rst`, run eco_threshold_31fa25e). Their figures
 are in the second table below.
 
-`make ci` from a fresh clone of ea2c8cd, with an empty `HOME`, gave 12 passed, 0 failed in 11.5 minutes
-(`.ci/run`). The commits after it change documents, run records and one message of `handoff-check`, which CI
-does not run. `make formal` is not part of CI; it passed on the RTL of release 1.3 (`runs/formal_guards.rst`).
+`make ci` from a fresh clone of fb2af54, with an empty `HOME`, gave 12 passed, 0 failed in 14.7 minutes
+(`.ci/run`, beside the two `--release` runs). The commits after it change documents and run records only. `make formal` is not part of CI; it passed on the RTL of release 1.3 (`runs/formal_guards.rst`).
 
 The table gives release 1.3's figures, from its release run (rebuild_9f6a699), unless its row names another
 run.
