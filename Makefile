@@ -186,12 +186,6 @@ ci:
 signoff:
 	tests/signoff.sh
 
-# Release 1.4 from a clean checkout: release 1.3's layouts, the metal-only change, its sign-offs and checks
-include flow/relocate.mk
-.PHONY: signoff-relocate
-signoff-relocate:
-	tests/signoff_relocate.sh
-
 # Formal checks of the sequence aliasing guards
 .PHONY: formal
 formal:

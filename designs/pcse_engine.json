@@ -46,7 +46,8 @@
     "instance": "dut.u_engine0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=threshold_equal +seed=1"
+      "+test=threshold_equal +seed=1",
+      "+test=relocate +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

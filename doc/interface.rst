@@ -133,7 +133,8 @@ registers. ``NS`` is the number of scan chains of the block (section Test ports)
      - out
      - 1
      - ``clk``
-     - ``dout_errors`` is at or above the threshold in force, held for all 64 beats
+     - ``dout_errors`` is at or above the threshold in force, or the sector is uncorrectable, held for all
+       64 beats
    * - ``dout_ready``
      - in
      - 1
@@ -510,8 +511,10 @@ Results
      - 1 when the degree is above 40, or when the roots found differ from the degree. A malformed locator
        has degree 63, so its sector is always uncorrectable. Degree 0 with no roots is correctable.
    * - ``dout_over_threshold``
-     - 1 when ``dout_errors`` is equal to or greater than the threshold that was in force for the sector's
-       locator, so a threshold of 0 flags every sector
+     - 1 when ``dout_uncorrectable`` is 1, or when ``dout_errors`` is equal to or greater than the threshold
+       that was in force for the sector's locator. The flag marks every sector whose data should be
+       relocated. An uncorrectable sector is flagged whatever its count, and a threshold of 0 flags every
+       sector.
    * - ``dout_data``
      - The sector data, corrected as described below
 
@@ -769,7 +772,7 @@ are numbered as follows:
    * - ``4 NP + NT - 1`` to ``4 NP``
      - the top's chains, shifted by ``scan_clk0``
 
-``NS = 4 NP + NT``, with ``NP`` = 10 and ``NT`` = 8 in ``pcse_pkg``, so ``NS`` is 48. The RTL ties every
+``NS = 4 NP + NT``, with ``NP`` = 11 and ``NT`` = 8 in ``pcse_pkg``, so ``NS`` is 52. The RTL ties every
 ``scan_out`` bit low, and the chains exist only in the netlist after layout. A chain
 holds at most 500 flops. The scan flops have only an inverted output, so the chains invert
 and patterns must be generated from the final netlist.

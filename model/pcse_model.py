@@ -253,12 +253,13 @@ def correct_sector(entry, beats):
     data = tuple(beats)
     if entry.degree <= T_MAX:
         data = flip_positions(data, [d for d in roots if d >= PARITY_POSITIONS])
+    uncorrectable = entry.degree > T_MAX or len(roots) != entry.degree
     return SectorResult(
         tag=entry.tag,
         data=data,
         errors=len(roots),
-        uncorrectable=entry.degree > T_MAX or len(roots) != entry.degree,
-        over_threshold=len(roots) >= entry.threshold,
+        uncorrectable=uncorrectable,
+        over_threshold=uncorrectable or len(roots) >= entry.threshold,
     )
 
 

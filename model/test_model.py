@@ -194,6 +194,18 @@ class CorrectionTest(unittest.TestCase):
         self.assertTrue(self.correct(positions, threshold=3)[2].over_threshold)
         self.assertTrue(self.correct([], threshold=0)[2].over_threshold)
 
+    def test_uncorrectable_below_threshold_flagged(self):
+        positions = [600, 700, 800]
+        cases = {
+            "degree above forty": self.correct(positions, degree=41, threshold=4)[2],
+            "fewer roots than degree": self.correct(positions, degree=4, threshold=4)[2],
+            "more roots than degree": self.correct(positions, degree=2, threshold=4)[2],
+            "root outside the code": self.correct(positions + [8752], threshold=5)[2],
+        }
+        for name, result in cases.items():
+            with self.subTest(name):
+                self.assertEqual((result.errors, result.uncorrectable, result.over_threshold), (3, True, True))
+
 
 class StreamTest(unittest.TestCase):
 
@@ -238,8 +250,9 @@ class StreamTest(unittest.TestCase):
         self.assertEqual((first.tag, first.data, first.uncorrectable), (1, clean[0], False))
         self.assertEqual(middle.tag, 2)
         self.assertEqual(middle.data, model.flip_positions(clean[1], self.errors[2]))
-        self.assertEqual((middle.errors, middle.uncorrectable), (0, True))
+        self.assertEqual((middle.errors, middle.uncorrectable, middle.over_threshold), (0, True, True))
         self.assertEqual((last.tag, last.data, last.uncorrectable), (3, clean[2], False))
+        self.assertFalse(first.over_threshold or last.over_threshold)
 
     def test_early_last(self):
         for last_beat in (0, 2, 3):

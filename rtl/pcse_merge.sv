@@ -158,7 +158,10 @@ module pcse_merge
   assign result_errors = sector_count[result_buffer];
   assign result_uncorrectable = sector_degree[result_buffer] > DEGREE_BITS'(T_MAX)
                                 || sector_count[result_buffer] != sector_degree[result_buffer];
-  assign result_over_threshold = sector_count[result_buffer] >= sector_threshold[result_buffer];
+
+  // Flag an uncorrectable sector at any count, because the flag marks every sector to relocate
+  assign result_over_threshold = result_uncorrectable
+                                 || sector_count[result_buffer] >= sector_threshold[result_buffer];
 
   // Pipeline valid bits
   always_ff @(posedge clk) begin

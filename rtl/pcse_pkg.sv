@@ -11,7 +11,7 @@ package pcse_pkg;
   localparam logic [SYMBOL_BITS-1:0] FIELD_POLY = 14'h0443;
 
   // Positions tested per visit
-  localparam int POSITIONS = 6;
+  localparam int POSITIONS = 8;
   localparam int VISITS = (CODE_POSITIONS + POSITIONS - 1) / POSITIONS;
   localparam int VISIT_BITS = $clog2(VISITS);
 
@@ -40,7 +40,7 @@ package pcse_pkg;
   localparam int SEQUENCE_FIFO_DEPTH = 8;
 
   // Scan chains of an engine and of the top
-  localparam int NP = 10;
+  localparam int NP = 11;
   localparam int NT = 8;
   localparam int NS = ENGINES * NP + NT;
 

@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 26,000 cells, since synthesis settings alone move the count by half
+# Twice the planned 26,000 cells, since synthesis settings alone move the count by half. The full-rate block
+# at 8 positions a visit synthesizes to about 34,700, which the bar still holds.
 cells = 52000
 
 [[timing.clock]]
@@ -28,9 +29,3 @@ ir_drop_pct = 0.4
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
-
-# The engine's outline at 46% utilization (cells, taps and SRAMs over the core) of the frozen RTL:
-# 155.5 x 112.9 um of core at 46.5%, which is about 18,330 um2 of die at exactly 46%
-[[goal]]
-figure = "die_area_um2"
-max = 18400

@@ -65,3 +65,8 @@ reason = "the engine counts the five locator beats and the 64 data beats; the to
 [[fault]]
 patch = "tests/cases/strict_threshold.patch"
 fails = "bench:run/test=threshold_equal,seed=1"
+
+# The count-only flag rule of releases 1.0 to 1.3 planted in the merge must fail the relocate run
+[[fault]]
+patch = "tests/cases/count_only_flag.patch"
+fails = "bench:run/test=relocate,seed=1"

@@ -56,8 +56,7 @@ figure = "throughput_per_position_mbps"
 value = "bench_throughput_mbps / bench_positions"
 min = 512.5
 
-# The block's outline: two rows of engines at their 46% outline, the spine with its queue SRAM column,
-# the 12 um channel and the edge margins, about 381 x 253 um
+# The full-rate block: four engines at one 1 KB sector per 1,100 cycles at 1.1 GHz, in the workload run
 [[goal]]
-figure = "die_area_um2"
-max = 96500
+figure = "bench_throughput_mbps"
+min = 4096

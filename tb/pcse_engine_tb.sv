@@ -166,6 +166,7 @@ module pcse_engine_tb;
     logic [DATA_BITS-1:0] raw;
     logic [DATA_BITS-1:0] expected;
     logic [TAG_BITS-1:0] tag;
+    bit uncorrectable;
 
     // Build the locator from its roots
     foreach (lambda[k]) lambda[k] = '0;
@@ -203,8 +204,9 @@ module pcse_engine_tb;
 
     sector_tag.push_back(tag);
     sector_found.push_back(chosen.size());
-    sector_uncorrectable.push_back(degree > T_MAX || degree != chosen.size());
-    sector_over.push_back(chosen.size() >= threshold);
+    uncorrectable = degree > T_MAX || degree != chosen.size();
+    sector_uncorrectable.push_back(uncorrectable);
+    sector_over.push_back(uncorrectable || chosen.size() >= threshold);
     sector_expected.push_back(expected);
     sent++;
   endfunction

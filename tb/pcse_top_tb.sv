@@ -460,6 +460,19 @@ module pcse_top_tb;
       return paired() - completed;
     endfunction
 
+    // Expected flags of one sector
+    function bit expect_uncorrectable(int number);
+      return entry_malformed[number] || entry_degree[number] > T_MAX || entry_found[number] != entry_degree[number];
+    endfunction
+
+    function bit count_reaches_threshold(int number);
+      return entry_found[number] >= int'(entry_threshold[number]);
+    endfunction
+
+    function bit expect_over_threshold(int number);
+      return expect_uncorrectable(number) || count_reaches_threshold(number);
+    endfunction
+
     // Load the expected sector
     function void expect_sector(int number);
       expected_data = sector_raw[number];
@@ -691,9 +704,8 @@ module pcse_top_tb;
           model.entry_seen[number] = 1'b1;
           model.expect_sector(number);
           errors_expected = COUNT_BITS'(model.entry_found[number]);
-          uncorrectable_expected = model.entry_malformed[number] || model.entry_degree[number] > T_MAX ||
-                                   model.entry_found[number] != model.entry_degree[number];
-          over_expected = model.entry_found[number] >= int'(model.entry_threshold[number]);
+          uncorrectable_expected = model.expect_uncorrectable(number);
+          over_expected = model.expect_over_threshold(number);
           if (dout_errors != errors_expected || dout_uncorrectable != uncorrectable_expected ||
               dout_over_threshold != over_expected)
             fail($sformatf("tag %h sector %0d: errors %0d uncorrectable %b over_threshold %b, expected %0d %b %b (degree %0d, threshold %0d)",
@@ -1523,6 +1535,105 @@ module pcse_top_tb;
     wait_done("threshold_equal");
   endtask
 
+  // Causes of the relocate run's sectors
+  localparam int CAUSE_NONE = 0;
+  localparam int CAUSE_DEGREE = 1;
+  localparam int CAUSE_MALFORMED = 2;
+  localparam int CAUSE_MISMATCH = 3;
+  localparam int CAUSES = 4;
+  string cause_name[CAUSES] = '{"correctable", "degree above 40", "malformed locator", "root mismatch"};
+  int relocate_cause[$];
+
+  // Queue a sector with roots in the code, roots beyond it and the stated degree
+  function automatic void push_relocate(int cause, int roots, int outside, int degree, int form = FORM_GOOD,
+                                        int cut = 0);
+    model.chosen.delete();
+    model.choose_random(outside, CODE_POSITIONS, FIELD_ORDER - 1);
+    model.choose_random(roots + outside, 0, LAST_DATA);
+    model.push_locator(degree, form, cut);
+    model.push_sector();
+    relocate_cause.push_back(cause);
+  endfunction
+
+  // Every cause must give a sector whose flag the count alone would not set, beside correctable sectors one
+  // root below and at the threshold
+  function automatic int check_relocate_cases(int threshold);
+    bit found_cause[CAUSES] = '{default: 1'b0};
+    bit found_below = 1'b0;
+    bit found_at = 1'b0;
+    int differ = 0;
+    for (int n = 0; n < relocate_cause.size(); n++) begin
+      if (int'(model.entry_threshold[n]) != threshold) continue;
+      if (model.expect_over_threshold(n) != model.count_reaches_threshold(n)) begin
+        differ++;
+        found_cause[relocate_cause[n]] = 1'b1;
+      end
+      if (relocate_cause[n] == CAUSE_NONE && !model.expect_uncorrectable(n)) begin
+        if (model.entry_found[n] == threshold - 1) found_below = 1'b1;
+        if (model.entry_found[n] == threshold) found_at = 1'b1;
+      end
+    end
+    for (int cause = CAUSE_DEGREE; cause < CAUSES; cause++)
+      if (!found_cause[cause])
+        fail($sformatf("relocate: no %s sector at threshold %0d whose flag differs from the count rule",
+                       cause_name[cause], threshold));
+    if (!found_below || !found_at)
+      fail($sformatf("relocate: threshold %0d lacks a correctable sector one root below it or at it", threshold));
+    return differ;
+  endfunction
+
+  task automatic run_relocate();
+    localparam int MIDSTREAM_THRESHOLD = 12;
+    int threshold;
+    int differ;
+    string outcome;
+
+    // Stay at the reset value, before any configuration packet
+    threshold = THRESHOLD_RESET;
+    $display("[%0d] relocate: threshold %0d from reset", cycle, threshold);
+    set_stalls(10, 4, 10, 4, 10, 8);
+    relocate_cause.delete();
+    push_relocate(CAUSE_NONE, threshold - 1, 0, threshold - 1);
+    push_relocate(CAUSE_DEGREE, threshold - 1, 0, T_MAX + 1);
+    push_relocate(CAUSE_NONE, threshold, 0, threshold);
+    push_relocate(CAUSE_MALFORMED, threshold - 1, 0, threshold - 1, FORM_EARLY, 2);
+    push_relocate(CAUSE_MISMATCH, threshold - 1, 0, threshold);
+    push_relocate(CAUSE_MISMATCH, threshold - 1, 0, threshold - 2);
+    push_relocate(CAUSE_DEGREE, threshold + 1, 0, MALFORMED_DEGREE);
+
+    // Change the threshold behind the sectors in flight. One mismatch has a root beyond the code, which
+    // the search can't find.
+    threshold = MIDSTREAM_THRESHOLD;
+    $display("[%0d] relocate: threshold %0d in mid-stream", cycle, threshold);
+    model.push_config(4'b1111, THRESHOLD_BITS'(threshold));
+    push_relocate(CAUSE_MALFORMED, threshold - 1, 0, threshold - 1, FORM_MISSING);
+    push_relocate(CAUSE_NONE, threshold - 1, 0, threshold - 1);
+    push_relocate(CAUSE_DEGREE, threshold - 1, 0, MALFORMED_DEGREE);
+    push_relocate(CAUSE_NONE, threshold, 0, threshold);
+    push_relocate(CAUSE_MISMATCH, threshold - 1, 1, threshold);
+    push_relocate(CAUSE_MISMATCH, threshold - 1, 0, threshold - 3);
+    push_relocate(CAUSE_MISMATCH, threshold + 1, 0, threshold);
+
+    // List each sector with its flag under this rule and under the count alone
+    for (int n = 0; n < relocate_cause.size(); n++) begin
+      outcome = $sformatf("flag %b, count rule %b", model.expect_over_threshold(n), model.count_reaches_threshold(n));
+      if (model.expect_over_threshold(n) != model.count_reaches_threshold(n)) outcome = {outcome, ", differs"};
+      $display("[%0d] relocate: sector %0d tag %h, %s, degree %0d, %0d roots, threshold %0d: %s", cycle, n,
+               model.entry_tag[n], cause_name[relocate_cause[n]], model.entry_degree[n], model.entry_found[n],
+               model.entry_threshold[n], outcome);
+    end
+    differ = check_relocate_cases(THRESHOLD_RESET) + check_relocate_cases(MIDSTREAM_THRESHOLD);
+    $display("[%0d] relocate: %0d sectors whose flag differs from the count rule", cycle, differ);
+
+    // Check that the packet met sectors of the old threshold
+    while (model.loc_queue_data.size() > 0 || loc_busy) step();
+    $display("[%0d] relocate: last configuration packet taken, %0d sectors out, %0d locators sent", cycle,
+             model.completed, model.entry_tag.size());
+    if (model.completed > 0)
+      fail($sformatf("%0d sectors came out before the threshold changed in mid-stream", model.completed));
+    wait_done("relocate");
+  endtask
+
   // Check the end of a run
   task automatic finish_run();
     int missing = 0;
@@ -1574,6 +1685,7 @@ module pcse_top_tb;
       "backpressure": run_backpressure();
       "reset": run_reset();
       "threshold_equal": run_threshold_equal();
+      "relocate": run_relocate();
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -18,9 +18,8 @@ for pair in "pcse_engine:ENGINE_RUN:$engine_run" "pcse_top:TOP_RUN:$top_run"; do
   if [ -z "$run" ]; then
     echo "handoff: name the run that made $level, for example $variable=$(awk -F, -v level="$level" '$2 == level { name = $1 } END { print name }' runs/runs.csv)" >&2
     failed=1
-  elif [ "$run" = "rebuild_$(git rev-parse --short HEAD 2>/dev/null)" ] ||
-       [ "$run" = "relocate_$(git rev-parse --short HEAD 2>/dev/null)" ]; then
-    # A rebuild of the checked-out commit (make signoff or make signoff-relocate) is named by that commit
+  elif [ "$run" = "rebuild_$(git rev-parse --short HEAD 2>/dev/null)" ]; then
+    # A rebuild of the checked-out commit by make signoff is named by that commit
     :
   elif ! awk -F, -v level="$level" -v run="$run" '$1 == run && $2 == level { found = 1 } END { exit !found }' runs/runs.csv; then
     echo "handoff: $variable=$run is no $level run of runs/runs.csv" >&2

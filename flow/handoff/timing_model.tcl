@@ -39,7 +39,7 @@ set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_${mode}_$corner $::env(VIEW_OUT)
 puts "handoff: wrote $::env(VIEW_OUT)"
 
-# Derate the engine's input checks over input slew and add its earliest clock-to-output arcs, when asked
-if {$design eq "pcse_engine" && [info exists ::env(VIEW_BOUNDARY_ARCS)] && $::env(VIEW_BOUNDARY_ARCS) eq "1"} {
+# Derate the engine's input checks over input slew and add its earliest clock-to-output arcs
+if {$design eq "pcse_engine"} {
   source flow/scripts/view_boundary_arcs.tcl
 }

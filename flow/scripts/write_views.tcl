@@ -88,8 +88,5 @@ if {$corner eq "slow"} {
   puts "write_views: $views/pcse_engine.lef"
 }
 
-# Derate the input checks over input slew and add the earliest clock-to-output arcs, when asked
-# The default views stay as release 1.3 was signed off with them.
-if {[info exists ::env(VIEW_BOUNDARY_ARCS)] && $::env(VIEW_BOUNDARY_ARCS) eq "1"} {
-  source [file join [file dirname [info script]] view_boundary_arcs.tcl]
-}
+# Derate the input checks over input slew and add the earliest clock-to-output arcs
+source [file join [file dirname [info script]] view_boundary_arcs.tcl]
