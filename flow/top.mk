@@ -30,7 +30,8 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place flow/top/cts.mk flow/scripts/pre_cts.tcl fl
 	flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/open_fence.tcl flow/top/clock_balance.tcl flow/top/clock_trunk.tcl \
 	flow/top/clock_gates.tcl \
 	constraints/pcse_top_flow.sdc
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts flow/top/route.mk flow/top/open_fence.tcl flow/top/route_slew.tcl
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts flow/top/route.mk flow/top/open_fence.tcl flow/top/route_slew.tcl \
+	flow/top/post_global_route.tcl flow/top/route_repair.tcl flow/top/geometry.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt flow/top/trunk_rule.tcl
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/scripts/eco.tcl flow/top/eco.mk constraints/pcse_top_flow.sdc
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco flow/top/final_rc.tcl $(ENGINE_GDS)
@@ -112,6 +113,21 @@ TOP_TARGETS_ODB ?= $(TOP_RESULTS)/6_final.odb
 .PHONY: top-targets
 top-targets:
 	CHECK_ODB=$(abspath $(TOP_TARGETS_ODB)) openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/top/check_targets.tcl
+
+# Worst slew of the final top at each corner, on the sign-off parasitics, one corner a session
+TOP_SLEW_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_SLEW_PARASITICS ?= build/signoff/pcse_top/parasitics
+ENGINE_TYPICAL_LIB ?= build/views/pcse_engine_typical.lib
+top_slew = SLEW_CORNER=$(1) SLEW_SPEF=$(abspath $(TOP_SLEW_PARASITICS))/$(2).spef SLEW_ENGINE_LIB=$(abspath $(3)) \
+	SLEW_ODB=$(abspath $(TOP_SLEW_ODB)) SLEW_SDC=constraints/pcse_top_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	openroad -exit -no_init -no_splash -threads 1 flow/top/slew_report.tcl
+.PHONY: top-slew
+top-slew:
+	@status=0; \
+	$(call top_slew,slow,SS,$(ENGINE_SLOW_LIB)) || status=1; \
+	$(call top_slew,typical,TT,$(ENGINE_TYPICAL_LIB)) || status=1; \
+	$(call top_slew,fast,FF,$(ENGINE_FAST_LIB)) || status=1; \
+	exit $$status
 
 # Constraints of the synthesized top
 top-early: top-synth

@@ -608,6 +608,31 @@ tasks::
    formal-pdr: pdr_inv FAILED in 10802 s (status TIMEOUT 8 62, see ../../build/formal_pdr/pdr_inv.log)
    1 passed, 2 failed
 
+Release 2.0 sources
+-------------------
+
+``make formal`` was run on the working tree of main with the release 2.0 sources (``POSITIONS`` = 8,
+release 1.4's flag rule in ``pcse_merge``, 11 scan chains an engine). The model reads the package and the
+top's units only, so the merge and the evaluator array do not enter it, while the package's wider scan ports
+do. It again held 1,989 assertions, and all passed with the base case. Both mutants were caught.
+
+::
+
+   formal: bounded passed in 4 s
+   formal: cover passed in 5 s
+   formal: intake_mutant passed in 5 s
+   formal: dispatch_mutant passed in 4 s
+   formal: proof passed in 1782 s
+     split: 1989 assertions in the model, 1989 to check, 6 solvers on CPUs 9,10,11,12,13,14, 600 s a check
+     split: base case, steps 0 to 20, passed in 52.0 s
+     split: 1989 passed; base case passed; table in ../../build/formal_split/proof/results.txt
+   5 passed, 0 failed
+
+The whole run took 1,800 s. The slowest checks were the 128 cases of ``write_done`` (3,324 s of solver
+time together) and ``serve_number`` (124 s). No check timed out. Other flows ran on the machine at the same
+time, and the base case took 52.0 s against 28.6 s on release 1.3. The ``proof``, ``pdr`` and ``pdr_inv``
+tasks were not run on these sources.
+
 Open
 ----
 

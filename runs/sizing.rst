@@ -57,3 +57,53 @@ cells, of which 4 are the engines and 3 the queue SRAMs, so 14,871 standard cell
 12,000 and the locked bar of 24,000. The first synthesis, before the dispatcher and register slice
 changes, gave 15,215 with the same seven macros. About 3,550 of the cells are flops, most of them in the
 locator assembly, the delivery shift register and the two 128-bit input slices.
+
+The full-rate block
+-------------------
+
+Release 2.0 sets ``POSITIONS`` to 8, folds release 1.4's flag rule into ``pcse_merge`` and gives an engine
+11 scan chains (``NP``) instead of 10. Both levels were synthesized from these sources with the flow's own
+settings. The engine's figures come from the engine-synth stage of the release 2.0 rebuild in
+``build/orfs``. The top was synthesized with ``flow/top/config.mk`` (``clean_synth synth``, 4 threads) in a
+work folder of its own, with the engines behind a trial abstract that ``flow/top/trial_abstract.tcl`` made
+from that rebuild's placed engine (``3_place.odb``). Release 1.3's figures are the synthesis reports of run
+relocate_20077aa, which rebuilt release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.3 (P = 6)
+     - release 2.0 sources (P = 8)
+     - change
+   * - engine, cells
+     - 30,774
+     - 34,017
+     - +3,243 (+10.5%)
+   * - engine, cell area (um2, SRAMs included)
+     - 7,203.6
+     - 7,732.2
+     - +528.6 (+7.3%)
+   * - top, cells (4 engines and 3 queue SRAMs included)
+     - 14,882
+     - 14,882
+     - none
+   * - top, standard-cell area (um2)
+     - 2,073.5
+     - 2,073.5
+     - none
+
+Of the engine's 3,243 added cells, 1,218 are the two added evaluator columns (609 cells each) and 1,981 are
+the wider constant products of the 40 coefficient slices. The merge grows by 49 cells, the sector buffer by
+8, and the staging register is unchanged. The engine has 4,846 flops against 4,723. The sweep above gave
+34,680 cells at P = 8 on older RTL. The planned size of the full-rate block is therefore 34,000 cells and
+7,730 um2 an engine at synthesis, under the locked bar of 52,000.
+
+The top's standard cells are the same 14,875 as in release 1.3, with the same count of each cell type, and
+the top stays under its bar of 24,000. Its standard-cell area is the chip area that Yosys reports
+(39,600.3 um2) less the four engines of the abstract (8,243.6 um2 each) and the three queue SRAMs
+(1,517.4 um2 each). The wider scan ports (52 bits against 48) are wires only.
+
+Note that a first synthesis of the top against release 1.4's engine views gave 14,886 cells. Those views
+have 10 scan inputs an engine, so the eleventh chain of each engine was left unconnected, and the netlist
+had 4 more ``BUFx2`` cells. That result is not used.

@@ -11,7 +11,15 @@ if [ -z "$committed" ]; then
   exit 1
 fi
 
-values=$(printf "%s\n" 6 7 9 10 "$committed" | sort -n -u)
+# Refuse a committed value outside the accepted range, which no run below would cover
+if ! [[ "$committed" =~ ^[0-9]+$ ]] || [ "$committed" -lt 6 ] || [ "$committed" -gt 10 ]; then
+  echo "FAIL  committed P = $committed is outside 6 to 10"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "committed P = $committed, runs at P = 6 to 10"
+
+values="6 7 8 9 10"
 runs=("+test=positions +seed=1" "+test=workload +seed=1")
 passed=0
 failed=0

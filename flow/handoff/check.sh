@@ -38,6 +38,9 @@ for level in pcse_engine pcse_top; do
     failed=1
 done
 
+# Hold the engine's constraints to the register that its port budgets count from
+bash flow/handoff/check_reference.sh "$handoff"/pcse_engine/pcse_engine_*_*.sdc || failed=1
+
 # Time one netlist at one mode and corner in OpenSTA
 time_view() {
   local level=$1 mode=$2 corner=$3 netlist=$4 name=$5

@@ -21,6 +21,7 @@ foreach command {set_driving_cell set_timing_derate} {
   proc $command {args} { incr ::dropped }
 }
 set ::clock_tree_built 1
+set ::port_reference_strict 1
 read_sdc $::env(VIEW_SDC)
 foreach command {set_driving_cell set_timing_derate} {
   rename $command {}

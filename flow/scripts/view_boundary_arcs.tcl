@@ -70,12 +70,11 @@ set period [get_property [all_clocks] period]
 # Input slews of the check tables, up to the pins' slew limit
 set slews {10 20 40 80 160 320}
 
-# Find the reference register that the SDC chose for the port budgets
-set chosen [array names ::clock_arrival::chosen]
-if {[llength $chosen] != 1} {
-  error "view_boundary_arcs: expected one port reference register, found [llength $chosen]"
+# Find the register that the constraints name for the port budgets
+if {![info exists ::port_reference] || [llength $::port_reference] != 1} {
+  error "view_boundary_arcs: the constraints name no port reference register"
 }
-set reference $::clock_arrival::chosen([lindex $chosen 0])
+set reference $::port_reference
 puts "view_boundary_arcs: input budgets count from [get_full_name $reference]"
 
 # Time the ports without derates and with ideal input slews, as the model was written

@@ -38,10 +38,13 @@ foreach lib [concat $libs $::env(ADDITIONAL_LIBS)] {
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Read the constraints without driving cells and derates, with the clock propagated
+# The parasitics are read first, because the constraints check their reference register against the mean
+# clock arrival.
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::writing_views 1
 set ::clock_tree_built 1
+set ::port_reference_strict 1
 read_sdc $::env(PROJECT_FLOW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
 # Leave the clock's source latency out of the model, since the top times its own tree to the pin
