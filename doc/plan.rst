@@ -32,11 +32,11 @@ coefficient k by the constant alpha^(-k P). Column j forms 1 + sum over k of coe
 zero sum is a root at position v P + j. Positions at or above 8752 in the last visit are masked, so they
 are neither counted nor corrected.
 
-P is the constant ``POSITIONS`` in ``pcse_pkg`` and is set to 6. The requirements accept 6 to 10 and ask
-for the value nearest 26,000 cells an engine. The engine was synthesized at every P in that range, and each
-step of P adds about 1,700 cells, as the sizing record in ``runs/`` shows. Even P = 6 gives 31,371 cells,
-so P = 6 is the nearest and the planned size is corrected to about 31,400 cells an engine at synthesis.
-Whether a visit can straddle two 64-bit words, or mix parity and data, depends on P.
+P is the constant ``POSITIONS`` in ``pcse_pkg``. The requirements accept 6 to 10 and ask for the value
+nearest 26,000 cells an engine. The engine was synthesized at every P in that range, and each step of P adds
+about 1,700 cells, as the sizing record in ``runs/`` shows. Even P = 6 gives 31,371 cells, so releases 1.0
+to 1.4 were built at P = 6, which sustains 3.09 GB/s. Release 2.0 sets P to 8 (section The full-rate
+block). Whether a visit can straddle two 64-bit words, or mix parity and data, depends on P.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,23 @@ Whether a visit can straddle two 64-bit words, or mix parity and data, depends o
      - 8
      - yes
      - no
+
+The full-rate block
+~~~~~~~~~~~~~~~~~~~
+
+The controller needs 4.1 GB/s from each block, one block for four flash channels, so release 2.0 is built at
+P = 8 with release 1.4's flag rule in the merge. A context then needs 1094 visits, 4376 cycles a sector, and
+four engines give 4 x 1024 B / (1094 x 0.909 ns) = 4118.9 MB/s. The throughput goal is at least 4096 MB/s in
+the testbench's ``workload`` run, which measured 4118.9 MB/s at P = 8. At P = 8 no visit straddles two words
+or mixes parity and data.
+
+The planned size is corrected to the measured synthesis of the release 2.0 sources (sizing record in
+``runs/``): 34,017 cells and 7,732 um2 an engine (SRAMs included), against 30,774 cells at P = 6, and
+14,882 cells at the top (four engines and three queue SRAMs included, 2,073.5 um2 of standard cells), as
+at P = 6. Both stay under the bars of 52,000 and 24,000. The added cells are the two evaluator columns and
+the wider constant products of the slices, so the ring, merge and sector buffer, the floorplan, the grid,
+the clock tree and the scan plan carry over at a larger size. An engine has 4,846 flops, so it takes 11
+scan chains (section Scan and test).
 
 Engine
 ------
@@ -522,10 +539,11 @@ starts and ends at the flops nearest its ports.
 
 Shift runs in four groups whose rising edges are a quarter of the 5 ns shift period apart. Shift group g is
 ``u_engine<g>``, and group 0 also holds the top's registers. An engine has ``NP`` chains and the top has
-``NT``, set in ``pcse_pkg`` from the flop counts of the first synthesis at P = 6: 4,721 flops an engine and
-3,551 at the top. Ten chains an engine give 472 or 473 flops a chain, and eight at the top give 443 or 444,
-so every chain is under 500 and the shortest is 6.3% shorter than the longest. Seven chains at the top would
-pass 500, and nine would be 16% shorter than an engine's, so ``NP`` = 10, ``NT`` = 8 and ``NS`` = 48. The RTL ties every
+``NT``, set in ``pcse_pkg`` from the flop counts of the first synthesis at P = 8: 4,844 flops an engine and
+3,551 at the top. Eleven chains an engine give 440 or 441 flops a chain, and eight at the top give 443 or
+444, so every chain is under 500 and the longest is 0.9% longer than the shortest. Ten chains an engine, as
+at P = 6, would give 485 flops against the top's 443, 9.5% apart against the 10% balance. Seven chains at
+the top would pass 500, so ``NP`` = 11, ``NT`` = 8 and ``NS`` = 52. The RTL ties every
 ``scan_out`` bit low, and the stitching script (``flow/scripts/scan_stitch.tcl``) takes the tied outputs and
 the unused inputs as the level's own chains.
 
@@ -1066,7 +1084,7 @@ release 1.3 (run rebuild_9f6a699). The README gives every other measured figure 
      - 12,000 (planned)
      - first synthesis of the top
    * - ``NP``, ``NT``, ``NS``
-     - 12, 4, 52 (planned)
+     - 12, 4, 52 (planned); 10, 8, 48 built at P = 6; 11, 8, 52 at P = 8
      - scan stitching, at most 500 flops a chain
    * - engine outline
      - core 156.06 x 113.40 um, die 158.22 x 115.56 um

@@ -25,8 +25,15 @@ set toggle [setting SHIFT_IR_TOGGLE]
 set access_rate [setting SHIFT_IR_SRAM_ACCESS_RATE]
 set functional_period_ns [setting SHIFT_IR_FUNCTIONAL_PERIOD_NS]
 set sram_mw [setting SHIFT_IR_SRAM_MW]
-foreach path [list $odb $spef $sdc] {
+set trial [setting SHIFT_IR_TRIAL]
+if {$trial ni {"" place}} {
+  error "shift_ir: SHIFT_IR_TRIAL=$trial is not known, only place is"
+}
+foreach path [list $odb $sdc] {
   need_file $path
+}
+if {$trial eq ""} {
+  need_file $spef
 }
 
 # Mend the clock gate's falling arc
@@ -65,18 +72,51 @@ foreach lib $libs {
 puts "shift_ir: read [llength $libs] Liberty files of the typical corner"
 read_db $odb
 puts "shift_ir: read $odb"
-set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-if {$divider ne "" && $divider ne "/"} {
-  sta::set_path_divider $divider
+if {$trial eq ""} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  if {$divider ne "" && $divider ne "/"} {
+    sta::set_path_divider $divider
+  }
+  read_spef $spef
+  sta::set_path_divider /
+  puts "shift_ir: read $spef"
 }
-read_spef $spef
-sta::set_path_divider /
-puts "shift_ir: read $spef"
 
 # Read the shift constraints with the tree marked as built
 set ::clock_tree_built 1
 read_sdc $sdc
 puts "shift_ir: read $sdc"
+
+# Estimate a trial's parasitics from the placement
+# The estimate takes each net's length from its pins' locations, so an unplaced instance stops the session.
+if {$trial eq "place"} {
+  set unplaced {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {![$instance isPlaced]} {
+      lappend unplaced [$instance getName]
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    error "shift_ir: [llength $unplaced] instances of $odb are not placed, first [lindex $unplaced 0]"
+  }
+  source [setting SHIFT_IR_PLATFORM]/setRC.tcl
+  estimate_parasitics -placement
+  puts "shift_ir: TRIAL parasitics estimated from the placement with the kit's wire RC, not a sign-off figure"
+
+  # Build a quick clock tree, as for the trial abstract
+  # Before the tree, one clock gate or clock multiplexer drives thousands of clock pins. OpenSTA caps a pin's
+  # toggle rate at one over its slew, so those registers would lose most of their clock power, and the driver
+  # would draw the whole net's switching power at one point of the map. The tree's buffers are legalized
+  # onto the rows, where their supply pins meet the rails, and the database is written for the grid sessions.
+  clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+  detailed_placement
+  global_connect
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  write_db $out/trial.odb
+  puts "shift_ir: TRIAL quick clock tree built, [llength [get_cells -quiet clkbuf_*]] tree buffers, database $out/trial.odb"
+}
 
 # Check the scan clocks
 # Activity is given per period of the fastest clock, so every clock must run at the shift period.

@@ -21,6 +21,7 @@ engine_views=${ENGINE_VIEWS:-build/views}
 bumps=${BUMPS:-signoff/pcse_top_bumps.toml}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 out=${OUT:-build/shift_ir}
+[ -n "${SHIFT_IR_TRIAL:-}" ] && out=${OUT:-build/shift_ir_trial}
 image_dir=${IMAGE_DIR:-$out}
 threads=${THREADS:-4}
 jobs=${JOBS:-4}
@@ -37,6 +38,25 @@ access_rate=${SRAM_ACCESS_RATE:-1.0}
 
 # Side of the square around each bump source point, the width of an M9 strap
 source_size_um=1.6
+
+# Choose the stage that is read
+# A trial reads the placed database and estimates its parasitics from the placement, so that the map can be
+# drawn before a level is routed. Its figures are a trial estimate and never a sign-off figure.
+stage=6_final
+trial_note=""
+case ${SHIFT_IR_TRIAL:-} in
+  "") ;;
+  place)
+    stage=3_place
+    trial_note=", trial estimate from placement, not a sign-off figure"
+    echo "shift_ir: TRIAL reads 3_place.odb, builds a quick clock tree and estimates parasitics from the placement"
+    echo "shift_ir: TRIAL every figure below is a trial estimate and not a sign-off figure"
+    ;;
+  *)
+    echo "shift_ir: SHIFT_IR_TRIAL=$SHIFT_IR_TRIAL is not known, only place is"
+    exit 2
+    ;;
+esac
 
 if [ "$threads" -gt 4 ] || [ "$jobs" -gt 4 ]; then
   echo "shift_ir: THREADS=$threads and JOBS=$jobs may not pass 4, so that other runs on the machine keep their cores"
@@ -163,7 +183,7 @@ for level in $levels; do
   # Gather the level's inputs
   case $level in
     engine)
-      odb=$engine_results/6_final.odb
+      odb=$engine_results/$stage.odb
       spef=$engine_results/6_final.spef
       sdc=constraints/pcse_engine_shift.sdc
       groups="engine"
@@ -171,7 +191,7 @@ for level in $levels; do
       share="inside an engine"
       ;;
     top)
-      odb=$top_results/6_final.odb
+      odb=$top_results/$stage.odb
       spef=$top_results/6_final.spef
       sdc=constraints/pcse_top_shift.sdc
       groups="0 1 2 3"
@@ -179,8 +199,9 @@ for level in $levels; do
       share="from the bumps to the engine pins"
       ;;
   esac
+  [ -n "$trial_note" ] && spef=""
   missing=0
-  for file in "$odb" "$spef" "$sdc" "signoff/pcse_$level.limits.toml" $level_libs; do
+  for file in "$odb" ${spef:+"$spef"} "$sdc" "signoff/pcse_$level.limits.toml" $level_libs; do
     if [ ! -f "$file" ]; then
       echo "shift_ir: FAIL missing $file"
       missing=1
@@ -224,7 +245,9 @@ for level in $levels; do
   # Compute the average shift power of every instance
   echo "shift_ir: computing shift power, log $work/power.log"
   rm -f "$work/instances.tsv" "$work/power_summary.txt"
+  [ -n "$trial_note" ] && rm -f "$work/trial.odb"
   env SHIFT_IR_LEVEL="$level" SHIFT_IR_DIR="$work" SHIFT_IR_ODB="$odb" SHIFT_IR_SPEF="$spef" SHIFT_IR_SDC="$sdc" \
+    SHIFT_IR_TRIAL="${SHIFT_IR_TRIAL:-}" SHIFT_IR_PLATFORM="$platform" \
     SHIFT_IR_LIBS="$level_libs" SHIFT_IR_PERIOD_NS=$period_ns SHIFT_IR_TOGGLE=$toggle \
     SHIFT_IR_SRAM_MW="$sram_mw" SHIFT_IR_SRAM_ACCESS_RATE="$access_rate" \
     SHIFT_IR_FUNCTIONAL_PERIOD_NS=$functional_period_ns SHIFT_IR_ENGINE_SUMMARY="$engine_summary" \
@@ -237,6 +260,15 @@ for level in $levels; do
     echo "shift_ir: FAIL the power session of $level stopped with exit $status"
     failed=1
     continue
+  fi
+  grid_odb=$odb
+  if [ -n "$trial_note" ]; then
+    grid_odb=$work/trial.odb
+    if [ ! -s "$grid_odb" ]; then
+      echo "shift_ir: FAIL the power session of $level wrote no $grid_odb"
+      failed=1
+      continue
+    fi
   fi
   if [ "$level" = top ]; then
     echo "shift_ir: each engine draws the power of the engine map in $engine_summary ($(date -u -r "$engine_summary" '+%Y-%m-%d %H:%M UTC'))"
@@ -266,7 +298,7 @@ for level in $levels; do
       sources=pins
       [ "$level" = top ] && sources=$work/$net.vsrc
       wait_for_slot "$jobs"
-      env SHIFT_IR_ODB="$odb" SHIFT_IR_INSTANCES="$work/instances.tsv" SHIFT_IR_GROUP="$group" \
+      env SHIFT_IR_ODB="$grid_odb" SHIFT_IR_INSTANCES="$work/instances.tsv" SHIFT_IR_GROUP="$group" \
         SHIFT_IR_FACTOR=$factor SHIFT_IR_NET=$net SHIFT_IR_VOLTS="$volts" SHIFT_IR_SOURCES="$sources" \
         SHIFT_IR_DIR="$session" SHIFT_IR_IMAGE="$session/map.png" SHIFT_IR_TILE_UM=2 \
         SHIFT_IR_PLATFORM="$platform" QT_QPA_PLATFORM=offscreen \
@@ -357,7 +389,7 @@ for level in $levels; do
 
   # Caption the picture with its run, activity and SRAM estimates
   # Without RUN the caption names the database by its checksum instead.
-  run_note="run ${RUN:-not named, database $odb sha256 $(sha256sum "$odb" | cut -c1-12)}"
+  run_note="run ${RUN:-not named, database $odb sha256 $(sha256sum "$odb" | cut -c1-12)}$trial_note"
   activity="$(awk -v t=$toggle -v p=$period_ns -v f=$factor 'BEGIN { printf "%g%% data toggle at %g MHz, active group at %g times its average power, every other instance at leakage", 100 * t, 1e3 / p, f }')"
   estimates=$(sed -n 's/^shift_ir: ESTIMATE //p' "$work/power.log" | paste -sd ';' | sed 's/;/, /g')
   caption=(--line "$run_note, activity: shift, $activity" --line "SRAM power: estimate, $estimates")
@@ -387,18 +419,18 @@ for level in $levels; do
   grid_count=$(($(echo $groups | wc -w) * 2))
   worst_note="worst $(field drop_pct "$worst")% (group $worst_group, $worst_net)"
   if [ "$solved_count" -ne $grid_count ]; then
-    echo "shift_ir: FAIL $level, $((grid_count - solved_count)) of $grid_count grids unsolved, $worst_note of those solved against the $limit% limit, $limit_note"
+    echo "shift_ir: FAIL $level, $((grid_count - solved_count)) of $grid_count grids unsolved, $worst_note of those solved against the $limit% limit, $limit_note$trial_note"
     failed=1
   elif grep -q '^RESULT .*status=fail$' "$summary"; then
-    echo "shift_ir: FAIL $level, $worst_note over the $limit% limit, $limit_note"
+    echo "shift_ir: FAIL $level, $worst_note over the $limit% limit, $limit_note$trial_note"
     failed=1
   else
-    echo "shift_ir: PASS $level, $worst_note within the $limit% limit, $limit_note"
+    echo "shift_ir: PASS $level, $worst_note within the $limit% limit, $limit_note$trial_note"
   fi
 done
 
 if [ $failed -ne 0 ]; then
-  echo "shift_ir: FAIL"
+  echo "shift_ir: FAIL$trial_note"
   exit 1
 fi
-echo "shift_ir: PASS"
+echo "shift_ir: PASS$trial_note"
