@@ -1,0 +1,129 @@
+First full pass of the full-rate block
+======================================
+
+The first full pass takes both levels at 8 positions a visit to GDS and through ``signoff run`` and the
+project's checks. It was built in the working build at 8 threads (run full_rate_pass1 in ``runs/runs.csv``),
+from the sources of commit 7744b68 with the changes named below, and it is not a clean rebuild. Every
+failure is listed in ``signoff/pending`` with its reason and carried into the closure of release 2.0.
+
+How the pass was built
+----------------------
+
+The engine ran from synthesis to its views with ``make engine-views`` and the top from synthesis to GDS
+with ``make top-final`` on those views. Three things differ from what one ``make signoff`` of the commit that
+records this pass would do, and each is stated with its result.
+
+- The engine's tree and its ECO stage read the port budgets from the register nearest the mean, because
+  the named reference register came in while the ECO stage ran. The views, the hand-off and sign-off read
+  the named register. The views were written by ``make engine-views-write`` alone, so that the ECO stage
+  was not run again for a change of about 1 ps in the budgets.
+- The engine was built before the M5 strap offsets were counted from the SRAM columns (section Engine
+  drop). A second engine with that grid (build folder ``build/orfs_p8b``, 4 threads) was taken to GDS beside
+  the top to measure the fix. The top stands on the first engine's views.
+- The top's first detailed route held 77 violations at the clock multiplexers of the spine over three
+  stubborn iterations of about ten minutes each and was stopped. It was routed again from the same global
+  route with ``DETAILED_ROUTE_END_ITERATION=5``, so its violations were left for sign-off to judge (section
+  Top).
+
+Engine
+------
+
+The engine's floorplan script sized the core from the synthesized netlist (4,846 flops, 4,980 um2 of
+cells, 2,809 um2 of SRAMs) to 161.46 x 116.64 um, and the die is 163.62 x 118.80 um. Placement read
++39.0 ps of setup at the slow corner with ideal clocks (the worst endpoints are the sector buffer's state
+registers behind ``din_valid``, the worst path between registers +58.8 ps into ``dout_over_threshold``), so
+no RTL change was made for timing. The global route had no overflow (M2 at 30.4%, M3 at 27.4% of its
+tracks) and read +15.4 ps after repair with 447 hold buffers. Detailed routing ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - release 1.3 (P = 6)
+   * - cells at synthesis (sign-off count)
+     - 34,013
+     - 30,770
+   * - cells placed, spares included
+     - 33,787 and 3,161 taps
+     - not compared
+   * - cells at the end, spares included
+     - 38,399
+     - not compared
+   * - utilization at the end
+     - 46.0% of 18,833 um2
+     - 46.1% of 17,552 um2
+   * - setup and hold, every mode and corner
+     - +9.5 ps (``dout_ready`` to ``u_sbuf/u_dout_slice/out_data[3]``) and +11.7 ps
+     - +45.1 ps and +9.8 ps
+   * - port register skew, slow corner
+     - 37.0 ps (``u_sbuf/dout_tag[11]``) against 45.5 ps
+     - 26.0 ps
+   * - functional drop, ``VDD`` and ``VSS``
+     - 0.448% and 0.247%
+     - 0.218% and 0.218%
+   * - shift drop (project map)
+     - 0.343% (``VDD``, at ``clkload5``)
+     - 0.181%
+   * - power at the workload, TT
+     - 30.24 mW
+     - 27.08 mW
+   * - wire length
+     - 235,050 um
+     - 199,075 um
+   * - scan chains
+     - 11 of 440 or 441 flops
+     - 10 of 472 or 473 flops
+
+Sign-off gave ``SIGNOFF OPEN pcse_engine: 27 passed; open: ir, record``. Every bench run, coverage (98.1% of
+lines, 98.0% of branches by the engine's own bench), the mutants (30 of 30 and 20 of 20), gate-level
+simulation of the synthesized and final netlists, equivalence, DRC, LVS, slack, clocks, electrical and sdc
+passed. The first run also failed ``crossings``: its session read the engine's constraints without
+parasitics, where the named register stood 3.42 ps (2.4%) from the mean, and the constraints stopped. They now
+stop only in the sessions that write views and hand-off constraints and print the offset elsewhere, and
+``crossings`` passed on its own run and in the second full run.
+
+Setup at +9.5 ps is 35.6 ps less than at P = 6, on the ``dout_ready`` input (450 ps budget) to the 128 data
+enables of the output slice. The port register skew of 37.0 ps is 8.5 ps under its limit, at the output
+tag registers. Both are items for closure.
+
+Engine drop
+~~~~~~~~~~~
+
+The worst functional node is the x16 clock buffer ``clkbuf_4_15__f_clk_regs`` at (133.5, 83.4) um, the
+first site of a row that starts beside the east SRAM column, and the shift map's worst node is its load
+cell in the same place. The engine grid's M5 offsets were numbers chosen for release 1.3's core, where a
+pair stood at the rows' ends beside each column. At P = 8 the core is 5.94 um wider, the columns stand
+5.94 um further east, and the pairs no longer meet those ends, so the rails there are fed from one side.
+``flow/engine/pdn.tcl`` now counts both M5 offsets from the east column (1.81 um and 10.37 um here, and
+release 1.3's 1.27 um and 4.43 um on its own geometry).
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - M5 offsets
+     - functional drop, ``VDD`` and ``VSS``
+   * - first pass
+     - 1.27 um and 4.43 um
+     - 0.448% and 0.247%
+   * - second engine with the counted offsets (``build/orfs_p8b``)
+     - 1.81 um and 10.37 um
+     - 0.249% and 0.218% (``signoff run --only ir`` on that engine)
+
+Top
+---
+
+@TOP@
+
+Project checks
+--------------
+
+@CHECKS@
+
+Not run
+-------
+
+- The hand-off views and their check (``make handoff``, ``make handoff-check``) were not run on this pass.
+- The layout pictures of this pass were not drawn.
+- ``tests/formal/pdr.sh`` was not run.
