@@ -7,7 +7,9 @@ and the design's own hazards), recomputed its budgets, and kept only the faults 
 R16 to R19 came from a further reading of the plan. Every fix below is in the specification. R20 to R26
 came from reading the first full pass, R27 to R30 from the passes up to release 1.0, R31 and R32 from
 the passes after it, and R33 to R35 from the findings of release 1.3, whose status is that of release
-1.4's release run (commit 20077aa, run relocate_20077aa). The status of the others gives the result of the covering test or run in the build of release 1.3
+1.4's release run (commit 20077aa, run relocate_20077aa). R36 to R44 belong to release 2.0, the full-rate
+block at P = 8, and their status is that of its first full pass (run full_rate_pass1), which is not
+signed off. The status of the others gives the result of the covering test or run in the build of release 1.3
 (commit 9f6a699, run name rebuild_9f6a699), which one ``make signoff`` made from a clean checkout, with the design at
 P = 6. Release 1.3 is a full-layer respin of both levels, and where its changes bear on an item, the status
 says so. Where that build does not repeat a test, the status names the earlier run and says whether its
@@ -402,3 +404,91 @@ result still holds.
        last incremental route, before the route slew step. The top is frozen in release 1.4.
      - sign-off electrical check of the top
      - open: 0.307 ns in release 1.4, as in release 1.3
+   * - R36
+     - The engine's cell area grows about 12% at P = 8, most of it XOR array that toggles in shift. The top's
+       group 0 shift load rises from 73.4 to about 77.6 mW, and its drop from 1.757% to about 1.86 to 1.95%
+       against the 2.0% share, while a die under 266 um tall keeps five bump rows.
+     - serious
+     - The top's shift map was drawn on the trial top with the P = 8 engines' shift power before the outline
+       was fixed (``SHIFT_IR_TRIAL=place``, record "Trial IR of the full-rate top"): 1.785% in group 0 on
+       ``VDD`` scaled by release 1.3's offset, 1.843% by load alone, so the derived outline of
+       390.744 x 258.120 um with five bump rows and the present grid was kept. A sixth row would cost about
+       3% of die area.
+     - shift IR map and sign-off ir of the first full pass
+     - closed on the first pass: the shift map read 1.657% at worst (group 1, ``VSS``) and 1.384% in group 0 on
+       ``VDD``, the engine 0.343%, and the top's sign-off ir 1.106% and 1.374% on the new bump sources
+   * - R37
+     - The plan said LVT clock buffers and 40 ps of skew inside an engine. The signed-off trees are SLVT, and
+       the P = 8 trunk and engines add about 15 ps, so a tree built to the plan's text would miss 595 ps.
+     - serious
+     - SLVT clock buffers as built, 50 ps of skew inside an engine, and the split recomputed from the
+       full-rate block's trial tree (section Clock tree of the specification).
+     - clock tree script in every mode at both corners on the first full pass
+     - closed on the first pass: 532.8 ps of insertion and at most 72.3 ps of skew across the hierarchy in every
+       mode at both corners, engine port register skew 37.0 ps
+   * - R38
+     - At P = 8 an engine chain would hold about 485 flops against 443 at the top with ten chains an engine,
+       9.5% apart against the 10% balance, and CI already took 20.0 minutes.
+     - minor
+     - ``NP`` = 11: an engine's 4,844 flops make chains of 440 or 441 against the top's 443 or 444.
+     - target checks of the first full pass, CI
+     - closed for the chains: 52 chains of 440 to 444 flops, 0.9% apart (target checks of the first pass). CI
+       gave 12 passed in 29.1 minutes beside the top's route and a second engine, with the engine through
+       global placement (702 s) as its longest step; a CI time on a quiet machine is still to be measured
+   * - R39
+     - Releases 1.x sustain 3088.5 MB/s at P = 6, and the controller needs 4.1 GB/s from each block.
+     - serious
+     - P = 8 (1094 visits, 4376 cycles a sector), with a locked goal of at least 4096 MB/s in the
+       ``workload`` run.
+     - bench of the top, ``FIGURE throughput_mbps``
+     - closed: 4118.9 MB/s at P = 8 (record "Release 2.0 sources at 8 positions"), against an ideal of 4118.9
+   * - R40
+     - The positions test ran P = 6, 7, 9 and 10 beside the committed value, so at P = 8 it would have run 8
+       only as the committed value and never beside the others.
+     - minor
+     - ``tests/run_positions.sh`` runs every P from 6 to 10 and fails when the committed value lies outside.
+     - positions test
+     - closed: 10 passed, 0 failed, every P at its ideal throughput
+   * - R41
+     - Release 1.4's flag rule lived in a patch applied to a copy, so main's sources, model and testbenches
+       still held release 1.3's rule.
+     - moderate
+     - The rule is folded into ``pcse_merge``, the model, the interface specification and both testbench
+       lists, and ``tb/`` equals the locked testbench byte for byte. Release 1.3's rule is a fault of the
+       engine's sign-off (``tests/cases/count_only_flag.patch``) that the ``relocate`` run must catch.
+     - sign-off lock, bench and faults
+     - closed: ``tb/`` equals the locked testbench, the lock check passed, and both faults were caught in
+       the engine's sign-off (faults 2 of 2)
+   * - R42
+     - The port budgets counted from the register nearest the mean clock arrival in each session, which moved
+       in release 1.4 (a metal-only change) on femtoseconds of extracted arrival, and which at the tree stage
+       of release 1.3 stood 1.26% from the mean on sign-off's extraction.
+     - moderate
+     - The engine's constraints name one register (``g_column[3].u_column/group_sum_q[16]``), chosen on the
+       8-position pass over the tree estimate, the flow's extraction and the view sessions (0.56% at most).
+       Where views and hand-off constraints are written, an offset beyond 1% of the mean stops the session,
+       and the hand-off check holds every resolved file to the name. A full-layer pass may choose again. The
+       register named first, from release 1.3's layouts, was 1.59% off on the routed 8-position engine.
+     - view sessions, hand-off check, sign-off sdc and clocks
+     - closed on the first pass: the three view sessions named it at -0.44, -0.45 and -0.49 ps from the mean, and
+       the engine's sign-off passed sdc and clocks with it. The hand-off was not run on this pass
+   * - R43
+     - The top's worst slew rose to 0.307 ns in releases 1.3 and 1.4, because a legalization after the global
+       route step's repair moved a driver with no margin held (R35).
+     - minor
+     - ``flow/top/route_repair.tcl`` repairs slew and load with the 30% and 20% margins once more after the
+       step's last incremental route, and legalizes and routes the changed nets. ``make top-slew`` reports
+       the worst slew at every corner with its margin.
+     - sign-off electrical, ``make top-slew``
+     - open: the repair left 237.9 ps at the global route, but the routed top reads 302.8 ps at ``wire5942/A``
+       at the slow corner, 5.4% under the limit
+   * - R44
+     - The engine's M5 strap offsets were numbers tuned to release 1.3's SRAM columns. At P = 8 the wider core
+       moves the columns 5.94 um east, and an x16 clock buffer at a row end beside the east column read
+       0.448% of functional drop against the 0.4% share.
+     - moderate
+     - ``flow/engine/pdn.tcl`` counts the offsets from the east column, which gives release 1.3's offsets on
+       its geometry.
+     - sign-off ir of the engine
+     - open: 0.448% on ``VDD`` in the first pass, whose top stands on that engine. A second engine with the
+       counted offsets read 0.249% and 0.218% (``signoff run --only ir``)

@@ -19,6 +19,13 @@ project's own checks on the changed layouts. The sign-off tool ended with these 
     SIGNOFF PASS pcse_engine_relocate: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS pcse_top_relocate: 32 passed; not applicable: antenna, faults
 
+These notes describe release 1.4. Release 2.0, the full-rate block, is being built and is not delivered. It
+tests 8 positions a visit and sustains 4.12 GB/s (4118.9 MB/s in the workload run), keeps release 1.4's flag
+rule, and changes what you integrate in three ways: the block has 52 scan chains (``scan_in`` and
+``scan_out`` are 52 bits wide, eleven chains an engine and eight at the top), its die grows to
+390.744 x 258.12 um, and every pin position follows from that outline. Wait for its release before you
+take its views.
+
 Every layout figure below that is labelled "release 1.3" holds for release 1.4 too, unless the section
 Relocate change (release 1.4) gives another, because no cell, pin or wire of either level moved but the
 engine's five changed nets.

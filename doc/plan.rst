@@ -458,7 +458,12 @@ engines' mean by the balance buffers. The skew budget is 50 ps inside an engine,
 registers and 12.5 ps between the two means.
 
 The clock buffers are SLVT because the margin is 17 ps, and the split is checked against the trees of each
-pass. The top's registers are balanced to the engines' mean arrival. The SRAM clock pins are
+pass. The full-rate block's split was recomputed from its first trial tree (the top's tree stage on the
+engines' views of the first pass at P = 8): the engine pins are reached at 279.1 to 287.5 ps from the corner
+pin, and the engine's own tree adds 210.8 ps (the mean of its early and late paths in the slow view), so the
+engines' registers stand at about 494 ps before the 5% derate, and 519 ps with it. The split is therefore
+300 ps from the corner pin to an engine pin and 250 ps inside an engine, with 50 ps of skew inside an
+engine, and the buffers stay SLVT as built. The clock tree script measures the whole tree on each pass. The top's registers are balanced to the engines' mean arrival. The SRAM clock pins are
 taken off the macro tree and hung on the register tree. An engine's tree uses M5 and M6, and the top's trunk
 uses M6 and M7 with a double-spacing rule, reserved at double width in the global route.
 
@@ -1055,6 +1060,9 @@ Static drop is linear in current, so the limit of 3% at 1.25 times the peak is 3
 measured peak. The limits share it as 0.4% inside an engine and 2.0% from the bumps to the engine pins,
 because the drops of the two levels add. At the estimated 131 mW on 379.94 x 251.64 um, the block draws
 about 1.4 W/mm2. The measured 120.1 mW of release 1.3 on its 378.864 x 250.56 um die is 1.27 W/mm2.
+The full-rate block's die of 390.744 x 258.12 um keeps the bump array at eight columns and five rows (20
+bumps a rail), since a sixth row needs a die at least 266 um tall. Its trial shift map read at most 1.785%
+on the top (group 0, ``VDD``, scaled to sign-off by release 1.3's offset), so the outline and grid stay.
 
 Planned and measured values
 ---------------------------

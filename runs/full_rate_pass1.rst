@@ -114,16 +114,89 @@ release 1.3's 1.27 um and 4.43 um on its own geometry).
 Top
 ---
 
-@TOP@
+The top's floorplan script derived the die from the engine's abstract, 390.744 x 258.12 um (section Sizes
+in the record of the RTL freeze). Its tree put the engine pins at 279.1 to 287.5 ps from the corner pin,
+and the balance step brought the top's registers to 485.9 ps against the engines' 494.3 ps. The global
+route had no overflow and read +60.7 ps of setup and +12.6 ps of hold after repair.
+
+The global route step now repairs slew and load once more after its last incremental route
+(``flow/top/route_repair.tcl``). There it found 21 pins within the 30% margin, the worst ``hold7165/A`` at
+308.1 ps, and left the worst at 237.9 ps (25.7% under the limit) with 6 cells added and 43 moved by at most
+0.76 um, no held cell moved. After detailed routing and extraction the worst slew is 302.8 ps at
+``wire5942/A`` at the slow corner (5.4% under the limit), 296.5 ps at the typical corner and 295.1 ps at
+the fast corner (``make top-slew``), so the step did not hold the margin to sign-off on this net.
+
+The detailed route held 77 violations at the clock multiplexers in the spine, where the select nets of
+``u_clkmux_engine0`` and their buffers meet the trunks, through the first route's 6th and 7th iterations,
+and the second route stopped after its 5th with 78. Sign-off's routing check lists them (rules of M2 to M4
+spacing, end-of-line keep-out, cut spacing and shorts, all within 6 um of (179, 129) um, with one M6 spacing
+at the edge of ``u_engine0`` and one V5 cut spacing on a clock net of the intake). The multiplexers' pin
+access is the closure item.
+
+The top's sign-off (``signoff run signoff/pcse_top.toml -j 6``, on the first engine's views and sign-off
+report) passed lock, placement, size, design, structure, grid, crossings, equivalence, macros, parasitics,
+electrical, slack, corners, coverage, power, the bench (15 of 15), exceptions, clocks, constrained, sdc, RTL
+comparison, gate-level simulation (24 of 24) and mutants. Setup is +48.2 ps at the slow corner and hold
++9.2 ps at the fast corner in ``func``. It failed routing and LVS on the 78 route violations (six shorts in
+LVS) and rebuilt on the stale bump sources (section Project checks). DRC failed on one V5 cut spacing at (179.12, 188.05) um, on a clock net of the intake near the same
+cluster, the record failed on release 1.3's figures, and levels stayed open on the engine's open report.
+The run ended with::
+
+    SIGNOFF FAIL pcse_top (not signed off): 25 passed; failed: routing, drc, lvs, rebuilt, record; open: levels; not applicable: frozen, antenna, faults
+
+Its figures: 14,875 cells at synthesis, die 100,860 um2 (``die_area_um2`` reported as 1.0086e+05), core
+100,650 um2, 3,240 um2 of cells, 365,280 um of wire and 133.41 mW at the workload (TT), against 120.07 mW in
+release 1.3. The stale bump file is now renewed, so rebuilt passes (``signoff run --only ir,rebuilt``). Every
+other failure is listed in ``signoff/pending``, so the next full run is expected to end OPEN, which was not
+run on this pass.
 
 Project checks
 --------------
 
-@CHECKS@
+Every project check ran on the final layouts of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - targets (``make targets``)
+     - passed: engine 46.0% utilization, 1.2% SLVT, 11 chains of 440 or 441 flops, 320 spares; top channel
+       11.88 um with no logic cell, 3.2% SLVT, 8 chains of 443 or 444, 176 spares; block 52 chains of 440
+       to 444 flops (0.9% apart) and 1.5% SLVT
+   * - four-state reset simulation
+     - ``FOUR-STATE PASS``
+   * - scan shift simulation (``make scan-sim``)
+     - ``SCAN PASS`` on the engine (11 chains) and on the block (52 chains, 22,927 flops traced)
+   * - flat timing (``make flat-timing``)
+     - passed in every mode at both corners: setup +40.8 ps (``func``, slow), hold +9.2 ps (fast)
+   * - clock tree (``make clock-tree``)
+     - passed in every mode at both corners: ``func`` at the slow corner 532.8 ps of insertion and 72.1 ps of
+       skew across the hierarchy; at most 532.8 ps and 72.3 ps in any mode and corner
+   * - shift IR map (``make shift-ir``)
+     - passed: engine 0.343% (``VDD``); top 1.657% (group 1, ``VSS``) and 1.384% in group 0 on ``VDD``
+   * - top's functional drop (``signoff run --only ir,rebuilt`` on the new bump sources)
+     - passed: ``VDD`` 1.106% at ``u_engine2``, ``VSS`` 1.374% at ``u_engine1``; rebuilt passed
+   * - worst slew of the top (``make top-slew``)
+     - passed: 302.8, 296.5 and 295.1 ps at the slow, typical and fast corners (5.4% to 7.8% under the
+       limit), all at ``wire5942/A``
+   * - worst slew on the top's chains (``make scan-slew``)
+     - 238.4 ps at ``wire6585/A`` (25.5% under the limit)
+
+The top's first sign-off and the first shift map read the committed bump sources of release 1.3's die,
+because ``signoff/pcse_top_bumps.toml`` had not been renewed from the new floorplan (sign-off's rebuilt check
+failed on it). The file was copied from ``make top-bumps``, and the shift map and sign-off's ir item were run
+again; the figures above and in the table are from those runs. On the old sources the top's shift map read
+1.643% in group 0 on ``VDD``.
+
+The clock tree's split follows the plan (section Clock tree): the engine pins at 279.1 to 287.5 ps from the
+tree stage, and 532.8 ps at the latest register with the derate, 62.2 ps under the limit.
 
 Not run
 -------
 
 - The hand-off views and their check (``make handoff``, ``make handoff-check``) were not run on this pass.
-- The layout pictures of this pass were not drawn.
+- The IR map pictures and table (``make ir-maps``) were not drawn for this pass. The routed pictures of
+  both levels are in ``runs/img/full_rate/``.
 - ``tests/formal/pdr.sh`` was not run.

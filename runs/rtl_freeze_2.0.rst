@@ -55,7 +55,7 @@ Sizes at freeze
      - 390.744 x 258.12 um (100,858.8 um2)
    * - ``die_area_um2`` as sign-off reports it
      - 19,438
-     - @TOPDIE@
+     - 100,860 (reported as 1.0086e+05; 100,858.8 um2 from the outline)
 
 The engine's 46% is made up at the end of the pass of 5,722.4 um2 of standard cells, 2,809.0 um2 of SRAMs
 (four ``fakeram_256x64``), 92.2 um2 of taps and 38.5 um2 of spare cells, 8,662.1 um2 over the 18,832.7 um2

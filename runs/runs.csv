@@ -62,3 +62,9 @@ relocate_trial,pcse_engine_relocate,signoff,46.6,0.0,9.8,0,0,5184,34662,46.05,re
 relocate_trial,pcse_top_relocate,signoff,44.8,0.0,9.8,0,0,3230,22439,,release 1.4 trial: release 1.3's top streamed with the changed engine and corrected views; SIGNOFF PASS (31 passed; record written) on the second run after the first failed levels and frozen (start equal to the final layout); nets_rerouted 0
 relocate_20077aa,pcse_engine_relocate,signoff,46.6,0.0,9.8,0,0,5184,34662,46.05,release 1.4: make signoff-relocate from a fresh clone of 20077aa at 8 threads without SIGNOFF_RECORD: release 1.3 rebuilt byte-equal; SIGNOFF PASS (31 passed; record 16 of 16); DEF netlist and views byte-equal to the trial; 5 nets rerouted; layers M1-M6 V1-V5 changed and no base layer; --release passed
 relocate_20077aa,pcse_top_relocate,signoff,44.8,0.0,9.8,0,0,3230,22439,,release 1.4: same run; SIGNOFF PASS (32 passed; record 18 of 18); frozen 25 of 25 and nets_rerouted 0; flat timing +34.5/+9.8 ps; clock tree 513.6/61.7 ps; shift IR worst 1.757%; hand-off manifests clean; every step passed in 3 h 43 min; --release passed
+full_rate_pass1,pcse_engine,place,39.0,0.0,,,,5416,33787,43.7,release 2.0 sources at P = 8 with NP = 11 at 8 threads: core 161.46 x 116.64 um from the synthesized netlist; worst endpoints the sector buffer's state behind din_valid; no RTL change for timing
+full_rate_pass1,pcse_engine,grt,15.4,0.0,15.0,0,,,,,no overflow (M2 30.4% and M3 27.4% of tracks); 447 hold buffers; detailed route to 0 violations
+full_rate_pass1,pcse_engine,signoff,9.5,0.0,11.7,0,0,5761,38399,46.0,SIGNOFF OPEN (27 passed; ir 0.448% on VDD at a clock buffer beside the east SRAM column from M5 offsets tuned to release 1.3; record of release 1.3); views on the named reference register
+full_rate_p8b,pcse_engine,signoff,,,,0,,,,,second engine with the M5 offsets counted from the SRAM columns at 4 threads: signoff --only ir 0.249% on VDD and 0.218% on VSS
+full_rate_pass1,pcse_top,grt,60.7,0.0,12.6,0,,,,,on the first pass engine's views: die 390.744 x 258.12 um from the engines; route_repair after the last incremental route took the worst slew from 308.1 to 237.9 ps with 6 cells added
+full_rate_pass1,pcse_top,signoff,48.2,0.0,9.2,0,78,3240,,,SIGNOFF FAIL (25 passed; routing drc lvs on 78 route violations at the spine's clock multiplexers after a route stopped at 5 iterations; rebuilt on stale bumps since renewed; record; levels open); flat +40.8/+9.2 ps; tree 532.8/72.3 ps; shift IR 1.657%; functional IR 1.106%/1.374% on the new bumps; worst slew 302.8 ps

@@ -8,55 +8,71 @@ its tag, error count and flags. Four hardened engines (`pcse_engine`, instances 
 dispatcher and the egress arbiter. The target is ASAP7 at 1.1 GHz (909 ps) with staggered scan shift, built
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed top](runs/img/pcse_top_final.png)
+![routed top](runs/img/full_rate/pcse_top_final.png)
 
-The picture is the routed top of release 1.3 (run rebuild_9f6a699), drawn on M6 and M7: the four engines,
-the queue SRAMs in the spine, the signal runs through the channel and the spine's logic lane, and the clock
-trunks along the south margin. Release 1.4 changed only the engine's metal inside it, so the picture holds
-for release 1.4 too. The routed engine is in `runs/img/pcse_engine_final.png`, and the five nets of release
-1.4's change in `runs/img/relocate/pcse_engine_change.png`.
+The picture is the routed top of release 2.0's first full pass (run full_rate_pass1), drawn on M6 and M7:
+the four engines, the queue SRAMs in the spine, and the signal runs through the channel and the spine's
+logic lane. Release 1.4's routed top is in `runs/img/pcse_top_final.png` and its engine in
+`runs/img/pcse_engine_final.png`.
 
 ## Status
 
-**Release 1.4 is signed off.** Release 1.4 is commit 20077aa (`runs/release_1.4.rst`), release 1.3 with one
-change of the interface made in the metal and via layers alone: `dout_over_threshold` is also 1 when the
-sector is uncorrectable, so that one flag marks every sector to relocate.
-- The change and its tests are a patch in `eco/relocate/`, applied to a copy under `build/`. Main's sources
-  stay release 1.3's, and `make signoff` still rebuilds release 1.3. The new `relocate` bench run fails on
-  release 1.3's RTL and passes on the patched copy, and release 1.3's rule, planted as a fault, fails it
-  (`runs/relocate_bench.rst`).
-- Two spares of each engine (`spare_merge3_oa21x2_1` and `spare_merge3_invx1_2`) were rewired by query on
-  release 1.3's routed engine. The five changed nets were routed in a session where every other net is held
-  as special wiring, so the stage rerouted the 5 nets of its plan and no other, and no cell was added,
-  removed, resized or moved at either level. The change redraws M1 to M6 and V1 to V5 and no base layer.
-- The engine's views and hand-off models now carry derated boundary checks over input slew and an
-  earliest clock-to-output arc, after flat timing showed release 1.3's views to be optimistic across the
-  engine boundary. The flat timing gap and the top's worst slew are explained in the release record.
+**Release 1.4 is current and signed off** at commit 20077aa (`runs/release_1.4.rst`, run relocate_20077aa):
+release 1.3 with `dout_over_threshold` also set for an uncorrectable sector, made as a metal-only change on
+release 1.3's spare cells. One `make signoff-relocate` from a fresh clone of 20077aa gave
+`SIGNOFF PASS pcse_engine_relocate: 31 passed` and `SIGNOFF PASS pcse_top_relocate: 32 passed`, with every
+project step passing. Releases 1.1, 1.2 and 1.3 stay signed off at their own commits (section Rebuilding a
+release).
 
-One `make signoff-relocate` from a fresh clone of 20077aa, with `build/` empty, at 8 threads and without
-`SIGNOFF_RECORD` (run name relocate_20077aa, 3 h 43 min), rebuilt release 1.3's layouts byte-equal to its
-build, made the change and gave:
+**Release 2.0, the full-rate block, is in progress on main.** It sets `POSITIONS` to 8, so that the block
+sustains 4.1 GB/s for four flash channels, with release 1.4's flag rule folded into the sources and eleven
+scan chains an engine. Its RTL is frozen (`runs/rtl_freeze_2.0.rst`) and both levels have had a first full
+pass (`runs/full_rate_pass1.rst`, run full_rate_pass1), which is not signed off. What failed there is listed
+in `signoff/pending` and is the work of the closure. The outline goals of release 2.0 are not locked yet.
+The table's figures come from that pass, built in the working build from commits 7744b68 to e207d2e (the
+record says which stage read which change), unless a row names another run.
 
-    SIGNOFF PASS pcse_engine_relocate: 31 passed; not applicable: antenna, rebuilt, levels
-    SIGNOFF PASS pcse_top_relocate: 32 passed; not applicable: antenna, faults
+| target | specification | release 2.0, first pass | run |
+|---|---|---|---|
+| positions per visit (P) | 6 to 10 | 8 | `rtl/pcse_pkg.sv` |
+| throughput | at least 4096 MB/s, 512.5 MB/s a position | 4118.9 MB/s, 514.9 MB/s a position | bench workload run (`runs/p8_sources.rst`) |
+| bench runs on the RTL | all pass | 15 of 15 (12 in the top's list, `threshold_equal` and `relocate` as extra benches, 3 in the engine's list) | `runs/p8_sources.rst` |
+| positions test | every P from 6 to 10 | 10 passed, 0 failed | `tests/run_positions.sh` |
+| formal guards | proved | 5 passed, 0 failed | `make formal` (`runs/formal_guards.rst`) |
+| cells at synthesis | engine at most 52,000, top at most 24,000 | 34,013 and 14,875 (sign-off counts) | sign-off, sizing record |
+| engine setup and hold | met | +9.5 ps and +11.7 ps | engine sign-off, full_rate_pass1 |
+| engine port register skew | 45.5 ps | 37.0 ps | engine sign-off |
+| engine static IR drop, functional | 0.4% of the 3% | 0.448% on VDD (open), 0.247% on VSS; 0.249% and 0.218% on a second engine with the corrected grid | engine sign-off |
+| engine utilization | 46% within 1 point | 46.0% of 18,833 um2 | target checks |
+| engine die | 46% outline (goal not locked) | 163.62 x 118.80 um, 19,438 um2 | engine sign-off |
+| scan chains | at most 500 flops, within 10% | engine 11 of 440 or 441 flops | target checks |
+| top setup and hold (sign-off, on the engine's views) | met | +48.2 ps and +9.2 ps in `func` (slack passed in every mode at both corners) | top sign-off |
+| flat timing, both levels' final netlists | met | setup +40.8 ps, hold +9.2 ps in every mode at both corners | flat timing script |
+| insertion delay from the corner pin | at most 595 ps | 532.8 ps in `func` at the slow corner, at most 532.8 ps in any mode | clock tree script |
+| skew across the hierarchy | at most 100 ps | 72.1 ps in `func` at the slow corner, at most 72.3 ps in any mode and corner | clock tree script |
+| shift IR drop with the stagger | 0.4% an engine, 2.0% the top | engine 0.343%; top 1.657% (group 1, VSS) | shift IR script |
+| top static IR drop, functional | 2.0% of the 3% | VDD 1.106%, VSS 1.374% | top sign-off ir on the new bump sources |
+| top worst slew | kit limits, 30% margin planned | 302.8 ps at the slow corner, 5.4% under the limit | `make top-slew` |
+| top routing and LVS | clean | 78 violations left at the spine's clock multiplexers (open) | top sign-off routing and lvs |
+| top die | outline from the engines (goal not locked) | 390.744 x 258.12 um, 100,859 um2 | top sign-off size |
+| scan chains, block | at most 500 flops, within 10% | 52 chains of 440 to 444 flops, 0.9% apart; the scan shift simulation passes on both final netlists | target checks, scan shift simulation |
 
-Both record checks passed, and every project step of the run passed: the bench case, four-state
-simulation, target checks with the used spares listed, scan shift simulation, flat timing, clock tree,
-shift IR, the layer comparison, hand-off views with manifests on a clean tree and their check, and IR maps.
-`signoff run --release` then passed on both changed levels of the release build, where the engine's own
-bench alone catches 29 of 30 and 18 of 20 mutants.
+Sign-off of the first pass gave:
 
-**Release 1.3 stays signed off at 9f6a699.** It is a full-layer respin of both levels
-(`runs/release_1.3.rst`, run rebuild_9f6a699), where one `make signoff` from a fresh clone gave
-`SIGNOFF PASS pcse_engine: 30 passed` and `SIGNOFF PASS pcse_top: 31 passed`, and every project step passed.
+    SIGNOFF OPEN pcse_engine (not signed off): 27 passed; open: ir, record
+    SIGNOFF FAIL pcse_top (not signed off): 25 passed; failed: routing, drc, lvs, rebuilt, record; open: levels; not applicable: frozen, antenna, faults
 
-**Releases 1.1 and 1.2 also stay signed off at their own commits.** Release 1.1 is commit 3b108b1
-(`runs/release_1.1.rst`, run rebuild_3b108b1). Release 1.2 is commit 31fa25e, release 1.1 with the threshold
-rule made as an ECO on its routed engine (`runs/release_1.2.rst`, run eco_threshold_31fa25e). Their figures
-are in the second table below.
+The top's rebuilt check failed on a stale copy of its bump sources, which is now renewed (its ir and
+rebuilt items then passed on their own run). Routing, DRC and LVS fail on 78 route violations at the
+spine's clock multiplexers, and both records hold release 1.3's figures. Each is listed in
+`signoff/pending`.
 
-`make ci` from a fresh clone of 20077aa, with an empty `HOME`, gave 12 passed, 0 failed in 20.0 minutes
-(`.ci/run`, beside release 1.4's release run). The commits after it change documents, run records and a picture target only. `make formal` is not part of CI; it passed on the RTL of release 1.3 (`runs/formal_guards.rst`).
+`make ci` from a fresh clone of e207d2e, with an empty `HOME`, gave 12 passed, 0 failed in 29.1 minutes,
+while the top's detailed route and a second engine ran on the same machine. Release 1.4's CI took
+20.0 minutes. The longest step is the engine through global placement (702 s there), which at 8 positions
+synthesizes and places a larger engine.
+
+### Release 1.4
 
 The table gives release 1.4's figures, from its release run (relocate_20077aa), unless its row names another
 run.
@@ -110,47 +126,48 @@ Releases 1.1 (rebuild_3b108b1), 1.2 (eco_threshold_31fa25e) and 1.3 (rebuild_9f6
 
 ## What is closed and what is open
 
-Closed: the specification, the interface specification, the integration notes and the design review table
-(all in `doc/`), the reference model and its tests, every RTL unit at full size, the bench on the RTL and on
-the synthesized and final netlists of both levels, coverage and mutants at both levels, the four-state
-reset simulation, the constraints of both levels in all three modes, the scan chains and the scan shift
-simulation, the supply grids in one piece with both levels' functional and shift drop within their shares,
-the clock tree's insertion delay and skew across the hierarchy in every mode at both corners, setup, hold
-and slew at both levels and setup and hold in flat timing in every mode at both corners, the top's routing
-and DRC, the port register skew, the outline goals, the spare cells of both levels, sign-off of both
-levels, and release 1.4: the relocate flag as a metal-only change on release 1.3's spares, one clean
-`make signoff-relocate` of 20077aa with SIGNOFF PASS on both changed levels and every project step passing,
-its hand-off views with manifests on a clean tree, loaded once, and the documents from that build. The
-flat timing gap of release 1.3 is explained and the engine's views are corrected for it, and so is the
-rerouting of release 1.2's ECO. Releases 1.1, 1.2 and 1.3 were closed the same way at their own commits.
+Closed for releases 1.1 to 1.4, each at its own commit: the specification, the interface specification, the
+integration notes and the design review table (all in `doc/`), the reference model, the RTL, the bench,
+coverage and mutants, the constraints in all three modes, scan, the supply grids, the clock tree, timing
+at both levels and flat, routing and DRC, the outline goals, the spare cells, sign-off of both levels and
+the hand-off views.
 
-The 128-number guards of the locator queue and the dispatcher are proved unreachable on the formal harness
-(`runs/formal_guards.rst`). `make formal` checks the induction step of the 1,989 assertions of the invariant
-set one assertion at a time (`tests/formal/split.sh`, Yices), and every one passes, with the base case. The
-proof covers one reset from power-up in functional mode, with each engine reduced to its staging register
-and every data and configuration behaviour left free. It rests on Yices alone: of 13 checks run again in
-Z3, 10 passed and 3 timed out at 600 s. It was run on release 1.3's RTL and not on the patched copy of
-release 1.4, whose change lies outside the guards.
+Closed for release 2.0 so far: the sources at 8 positions with the flag rule folded in (`tb/` equals the
+locked testbench), the bench with 4118.9 MB/s, the positions test at every P from 6 to 10, `make formal` on
+the new RTL (the 1,989 assertions of the guards' invariant set and the base case, on the harness with one
+reset from power-up in functional mode), the RTL freeze, eleven chains an engine, the port budgets' named
+reference register, the top's slew repair after the global route step, and the trial IR map that kept the
+derived outline.
 
-Open:
-- The top's worst slew is 0.307 ns, 4% under the limit, on `u_intake.head_data[125]`, whose `INVx1`
-  driver was moved by a legalization after the last repair that held the 30% margin. The top is frozen in
-  release 1.4. The next full-layer change of the top should repair once more after the global route step's
-  last incremental route (`runs/release_1.4.rst`, section Worst slew of the top).
-- Later resets and test mode are outside the guards' proof, and `tests/formal/pdr.sh`, which runs ABC's
-  pdr on the harness, still fails on its two undecided tasks; it was not run on the present invariant set.
+Open for release 2.0 (each in `signoff/pending` where sign-off judges it, and in the first pass's record):
+- The engine's functional drop on `VDD`, 0.448% against 0.4%, from M5 strap offsets tuned to release 1.3's
+  SRAM columns. The grid now counts them from the columns, and a second engine with it read 0.249%, but the
+  first pass's top stands on the first engine.
+- The engine's setup margin fell to +9.5 ps on the `dout_ready` input, and its port register skew is
+  37.0 ps against 45.5 ps.
+- The top's detailed route left 78 violations at the clock multiplexers of the spine (routing, and six
+  shorts in LVS), where the select nets of `u_clkmux_engine0` meet the trunks.
+- The top's worst slew is 302.8 ps, 5.4% under the limit, at `wire5942/A`, after the new repair in the
+  global route step had left 237.9 ps there.
+- The sign-off records of both levels hold release 1.3's figures until release 2.0 records its own.
+- The hand-off views, the layout pictures and `tests/formal/pdr.sh` were not run on the first pass. Later
+  resets and test mode stay outside the guards' proof.
 - The engine's views still assume an ideal slew at its clock pin and lump its output wires into pin loads,
   which leaves up to 13.5 ps of setup optimism across the boundary (integration notes, section Timing the
   engine from its Liberty).
 
 ## Rebuilding a release
 
-Each release is rebuilt from its own commit. For release 1.4, clone the repository at 20077aa, leave
-`build/` empty and run `make signoff-relocate`, which rebuilds release 1.3's layouts, makes the metal-only
-change on them, signs off both changed levels and runs the project's checks. On main, `make signoff` still
-rebuilds release 1.3 (commit 9f6a699), whose sources main keeps. For release 1.1, clone the repository at
-3b108b1, leave `build/` empty and run `make signoff`. For release 1.2, clone it at 31fa25e and run
-`make signoff-eco`, which rebuilds release 1.1's layouts and then makes the ECO.
+Each release is rebuilt from its own commit, in a fresh clone with `build/` empty:
+
+| release | commit | command | record |
+|---|---|---|---|
+| 1.4 | 20077aa | `make signoff-relocate` (release 1.3's layouts, then the metal-only change) | `runs/release_1.4.rst` |
+| 1.3 | 9f6a699 | `make signoff` | `runs/release_1.3.rst` |
+| 1.2 | 31fa25e | `make signoff-eco` (release 1.1's layouts, then the ECO) | `runs/release_1.2.rst` |
+| 1.1 | 3b108b1 | `make signoff` | `runs/release_1.1.rst` |
+
+On main, `make signoff` builds release 2.0's sources at 8 positions.
 
 ## Tools
 
@@ -169,7 +186,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog 13 or later, KLayout and Python 3.
 | `make scan-sim`, `make flat-timing`, `make clock-tree` | the scan shift simulation, flat timing and the insertion delay and skew check |
 | `make shift-ir`, `make ir-maps` | the shift-mode IR map of each level, and the captioned pictures and table of every map (give `ENGINE_RUN` and `TOP_RUN`) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels and a check that loads each once and holds each manifest to the named runs and to the final results (give `ENGINE_RUN` and `TOP_RUN`) |
-| `make signoff-relocate` | release 1.4 from a clean checkout: release 1.3's layouts, the new bench case on release 1.3's RTL and on the patched copy, the metal-only change of the routed engine (`make relocate-engine`), the changed engine's views and sign-off, the changed engine streamed into release 1.3's top and its sign-off, the project's checks on the changed layouts, the layer comparison (`make relocate-layers`), the hand-off and the IR maps. It takes about three hours |
+| `make top-slew` | the top's worst slew at each corner with its margin, from its final layout and sign-off parasitics |
 | `make scan-slew` | the worst slew on the top's own scan chains, from its final layout and sign-off parasitics |
 | `make test` | every bench run outside sign-off, and the bench at P = 6 to 10 |
 | `tests/formal/pdr.sh` | property-directed reachability on the guards' harness, three tasks of up to 3 hours each; it fails while its tasks are undecided, and is not the proof |
