@@ -197,6 +197,9 @@ Not run
 -------
 
 - The hand-off views and their check (``make handoff``, ``make handoff-check``) were not run on this pass.
-- The IR map pictures and table (``make ir-maps``) were not drawn for this pass. The routed pictures of
-  both levels are in ``runs/img/full_rate/``.
+- ``make ir-maps`` drew the engine's functional and shift maps and the top's shift map into
+  ``runs/img/full_rate/`` and then failed on the top's functional maps: the run of the ir item on the new
+  bump sources holds no workload power item, and the full sign-off run's ir read the stale sources. The top's
+  functional maps and the table were therefore not drawn for this pass. The routed pictures of both levels
+  are in the same folder.
 - ``tests/formal/pdr.sh`` was not run.
