@@ -433,8 +433,8 @@ result still holds.
      - ``NP`` = 11: an engine's 4,844 flops make chains of 440 or 441 against the top's 443 or 444.
      - target checks of the first full pass, CI
      - closed for the chains: 52 chains of 440 to 444 flops, 0.9% apart (target checks of the first pass). CI
-       gave 12 passed in 29.1 minutes beside the top's route and a second engine, with the engine through
-       global placement (702 s) as its longest step; a CI time on a quiet machine is still to be measured
+       is open: 12 passed in 28.4 minutes on an idle machine (commit 162a6fa), where the engine through global
+       placement (598 s) and the top's bench with mutants (332 s) grew
    * - R39
      - Releases 1.x sustain 3088.5 MB/s at P = 6, and the controller needs 4.1 GB/s from each block.
      - serious

@@ -67,10 +67,12 @@ rebuilt items then passed on their own run). Routing, DRC and LVS fail on 78 rou
 spine's clock multiplexers, and both records hold release 1.3's figures. Each is listed in
 `signoff/pending`.
 
-`make ci` from a fresh clone of e207d2e, with an empty `HOME`, gave 12 passed, 0 failed in 29.1 minutes,
-while the top's detailed route and a second engine ran on the same machine. Release 1.4's CI took
-20.0 minutes. The longest step is the engine through global placement (702 s there), which at 8 positions
-synthesizes and places a larger engine.
+`make ci` from a fresh clone of 162a6fa, with an empty `HOME` on an otherwise idle machine, gave 12 passed,
+0 failed in 28.4 minutes (1,704 s of steps), against 20.0 minutes for release 1.4. Two steps grew with the
+larger engine: the engine through global placement (598 s, about 290 s at P = 6 on an idle machine), which
+synthesizes and places it, and the top's bench with mutants and coverage (332 s against about 180 s). CI is
+therefore over its budget of about 20 minutes, and moving those steps to a make target that a release runs
+is open. The commit after it adds records and pictures only.
 
 ### Release 1.4
 
@@ -150,6 +152,8 @@ Open for release 2.0 (each in `signoff/pending` where sign-off judges it, and in
 - The top's worst slew is 302.8 ps, 5.4% under the limit, at `wire5942/A`, after the new repair in the
   global route step had left 237.9 ps there.
 - The sign-off records of both levels hold release 1.3's figures until release 2.0 records its own.
+- CI takes 28.4 minutes against about 20, because the engine's synthesis and global placement and the
+  top's bench with mutants grew at 8 positions.
 - The hand-off views, the layout pictures and `tests/formal/pdr.sh` were not run on the first pass. Later
   resets and test mode stay outside the guards' proof.
 - The engine's views still assume an ideal slew at its clock pin and lump its output wires into pin loads,
