@@ -47,7 +47,8 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=threshold_equal +seed=1",
-      "+test=relocate +seed=1"
+      "+test=relocate +seed=1",
+      "+test=stalled_delivery +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -185,6 +185,7 @@ module pcse_engine
   pcse_stage u_stage (
     .clk        (clk),
     .rst_n      (reset_n),
+    .port_rst_n (rst_n),
     .loc_valid  (loc_valid),
     .loc_ready  (loc_ready),
     .loc_data   (loc_data),
@@ -232,6 +233,7 @@ module pcse_engine
   pcse_sbuf u_sbuf (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .port_rst_n           (rst_n),
     .scan_en              (scan_en),
     .din_valid            (din_valid),
     .din_ready            (din_ready),

@@ -5,6 +5,7 @@ module pcse_intake
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 ready_rst_n,
   input  logic                                 scan_en,
 
   input  logic                                 loc_valid,
@@ -85,6 +86,8 @@ module pcse_intake
   ) u_loc_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .ready_rst_n (ready_rst_n),
+    .hold      (1'b0),
     .in_valid  (loc_valid),
     .in_ready  (loc_ready),
     .in_data   ({loc_last, loc_data}),
@@ -279,6 +282,8 @@ module pcse_intake
   ) u_din_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .ready_rst_n (ready_rst_n),
+    .hold      (1'b0),
     .in_valid  (din_valid),
     .in_ready  (din_ready),
     .in_data   ({din_last, din_data}),

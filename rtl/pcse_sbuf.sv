@@ -5,6 +5,7 @@ module pcse_sbuf
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
   input  logic                        scan_en,
 
   input  logic                        din_valid,
@@ -117,11 +118,19 @@ module pcse_sbuf
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       entry_count <= '0;
-      din_ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ take;
       read_pointer <= read_pointer ^ fill_pop;
       entry_count <= entry_count_next;
+    end
+  end
+
+  // The port flags also clear on port_rst_n, the engine's reset one edge ahead of rst_n, so that they are
+  // low from the cycle in which the reset reaches this logic
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      din_ready <= 1'b0;
+    end else begin
       din_ready <= entry_count_next != 2'd2;
     end
   end
@@ -133,7 +142,6 @@ module pcse_sbuf
     if (!rst_n) begin
       port_beat <= '0;
       port_buffer <= '0;
-      din_free <= 1'b0;
     end else begin
       if (take) begin
         port_beat <= port_beat + 1'b1;
@@ -141,6 +149,13 @@ module pcse_sbuf
           port_buffer <= port_buffer + 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      din_free <= 1'b0;
+    end else begin
       din_free <= port_beat == '0 && !take && state[port_buffer] == FREE;
     end
   end
@@ -248,6 +263,8 @@ module pcse_sbuf
   ) u_dout_slice (
     .clk      (clk),
     .rst_n    (rst_n),
+    .ready_rst_n (rst_n),
+    .hold     (1'b0),
     .in_valid (push),
     .in_ready (push_ready),
     .in_data  ({return_last, read_data[return_sram], low_word}),

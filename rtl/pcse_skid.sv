@@ -5,6 +5,8 @@ module pcse_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_rst_n,
+  input  logic             hold,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -59,12 +61,14 @@ module pcse_skid #(
     end
   end
 
-  // Ready from a register
+  // Ready from a register. ready_rst_n is the reset one edge ahead of rst_n, so that ready is low from the
+  // cycle in which rst_n reaches the logic behind the slice and no beat is taken at the edge that clears it.
+  // hold keeps ready low from the next cycle on.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !ready_rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= !spare_next;
+      in_ready <= !spare_next && !hold;
     end
   end
 

@@ -5,6 +5,7 @@ module pcse_stage
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                port_rst_n,
 
   input  logic                                loc_valid,
   output logic                                loc_ready,
@@ -26,6 +27,22 @@ module pcse_stage
   logic [2:0]           beat_count;
   logic                 accept;
   logic [T_MAX*SYMBOL_BITS-1:0] lambda_bits;
+  logic                 held;
+  logic                 held_next;
+
+  // A whole locator is held from the edge at which the port takes its last beat until the context that it
+  // starts unloads it. The port then takes no beat, so that a delivery starts only into an empty staging
+  // register and never stalls part way, and loc_ready tells the dispatcher whether this engine can take a
+  // whole locator now.
+  assign held_next = held ? !unload : loc_valid && loc_ready && loc_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= held_next;
+    end
+  end
 
   // Input slice
   pcse_skid #(
@@ -33,6 +50,8 @@ module pcse_stage
   ) u_input_slice (
     .clk      (clk),
     .rst_n    (rst_n),
+    .ready_rst_n (port_rst_n),
+    .hold     (held_next),
     .in_valid (loc_valid),
     .in_ready (loc_ready),
     .in_data  ({loc_last, loc_data}),

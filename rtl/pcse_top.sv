@@ -156,6 +156,7 @@ module pcse_top
   pcse_intake u_intake (
     .clk            (top_clk),
     .rst_n          (top_rst_n),
+    .ready_rst_n    (sync_rst_n),
     .scan_en        (scan_en),
     .loc_valid      (loc_valid),
     .loc_ready      (loc_ready),

@@ -43,11 +43,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # The engine's own bench drives its ports directly: gaps inside a locator while the staging register is full,
-# drains held slow while the other slot of the same SRAM is corrected, and resets in mid-search
+# drains held slow while the other slot of the same SRAM is corrected, resets in mid-search, and inputs
+# offered while the reset falls and rises
 [[extra_bench]]
 top = "pcse_engine_tb"
 files = ["tb/pcse_engine_tb.sv"]
-plusargs = ["+test=stalls +seed=1", "+test=stalls +seed=2", "+test=reset +seed=1"]
+plusargs = ["+test=stalls +seed=1", "+test=stalls +seed=2", "+test=reset +seed=1", "+test=reset_ready +seed=1"]
 
 # The queue SRAM of the top, which the engine's bench builds around it
 [[macro]]

@@ -49,16 +49,20 @@ gds = "$engine_views/pcse_engine.gds"
 lib = { slow = "$engine_views/pcse_engine_slow.lib", typical = "$engine_views/pcse_engine_typical.lib", fast = "$engine_views/pcse_engine_fast.lib" }
 report = "$engine_judged"
 
-# The bench list in design.json holds the twelve runs that sign-off allows, so threshold_equal and relocate
-# run here as extra benches of the same testbench. Both check one rule of dout_over_threshold on chosen
-# sectors, where each of the twelve listed runs checks a property that no other run reaches (workload for the
-# throughput figure, reset and backpressure with two seeds each for their random timing). Coverage and
-# mutants run them, but the bench check and a release run do not, so the engine's configuration, whose bench
-# is this testbench, keeps both in its own list as well.
+# The bench list in design.json holds the twelve runs that sign-off allows, so four more runs of the same
+# testbench stand here as extra benches. threshold_equal and relocate each check one rule of
+# dout_over_threshold on chosen sectors. stalled_delivery checks that a locator waiting at an engine whose
+# staging register is full holds back no other engine's locator, and reset_ready checks that neither input
+# takes a beat once the reset has reached the top's logic. Each of the twelve listed runs checks a property
+# that no other run reaches (workload for the throughput figure, reset and backpressure with two seeds each
+# for their random timing). Coverage and mutants run the extra benches, but the bench check and a release run
+# do not, so the engine's configuration, whose bench is this testbench, keeps threshold_equal, relocate and
+# stalled_delivery in its own list as well.
 [[extra_bench]]
 top = "pcse_top_tb"
 files = ["tb/pcse_top_tb.sv"]
-plusargs = ["+test=threshold_equal +seed=1", "+test=relocate +seed=1"]
+plusargs = ["+test=threshold_equal +seed=1", "+test=relocate +seed=1", "+test=stalled_delivery +seed=1",
+            "+test=reset_ready +seed=1"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -228,6 +228,20 @@ module pcse_engine_tb;
   bit stalled_before = 1'b0;
   logic [BEAT_BITS+TAG_BITS+COUNT_BITS+2:0] held_before;
 
+  // Reset edges, where edge n is the n-th rising edge of clk that samples rst_n at its new level. The ports
+  // read at an edge hold their values from after the edge before.
+  bit reset_armed = 1'b0;
+  bit reset_reported = 1'b0;
+  int reset_edges = 0;
+  int release_edges = 0;
+  logic [4:0] rest_ports = '0;
+  logic [4:0] fall_ports = '0;
+  logic [4:0] release_ports = '0;
+
+  // Direct drive of the inputs, one beat after another, for the reset_ready run
+  bit direct = 1'b0;
+  bit direct_data = 1'b0;
+
   function automatic int draw_gap(int percent, int longest);
     if (percent == 0 || $urandom_range(99, 0) >= percent) return 0;
     return $urandom_range(longest, 1);
@@ -280,6 +294,56 @@ module pcse_engine_tb;
     end
   endtask
 
+  // Check that the ports take nothing from the cycle after the first edge that samples rst_n low, which is
+  // when the engine's own reset register has fallen
+  task automatic check_reset_edges();
+    if (!rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges == 1) reset_reported = 1'b0;
+      if (reset_edges == 1) rest_ports = {loc_valid, loc_ready, din_valid, din_ready, din_free};
+      if (reset_edges == 2) fall_ports = {loc_valid, loc_ready, din_valid, din_ready, din_free};
+      if (!reset_armed || reset_edges < 2 || reset_reported) return;
+      if ((loc_valid && loc_ready) || (din_valid && din_ready)) begin
+        fail($sformatf("beat taken at edge %0d of the reset, after the engine's reset register fell (loc %b%b, din %b%b)",
+                       reset_edges, loc_valid, loc_ready, din_valid, din_ready));
+        reset_reported = 1'b1;
+      end else if (loc_ready || din_ready || din_free) begin
+        fail($sformatf("ready high after edge %0d of the reset (loc_ready %b din_ready %b din_free %b)", reset_edges - 1,
+                       loc_ready, din_ready, din_free));
+        reset_reported = 1'b1;
+      end
+      return;
+    end
+
+    release_edges++;
+    reset_edges = 0;
+    if (release_edges == 3) release_ports = {loc_valid, loc_ready, din_valid, din_ready, din_free};
+    if (!reset_armed || release_edges > 2 || reset_reported) return;
+    if (loc_ready || din_ready || din_free) begin
+      fail($sformatf("ready high after edge %0d of the release, before the engine left reset (loc_ready %b din_ready %b din_free %b)",
+                     release_edges - 1, loc_ready, din_ready, din_free));
+      reset_reported = 1'b1;
+    end
+  endtask
+
+  // Offer a new beat on each input after every transfer. The run keeps to the first four beats of a locator,
+  // so loc_last stays low.
+  task automatic drive_direct();
+    if (loc_valid && loc_ready) begin
+      progress_cycle = cycle;
+      loc_data <= {$urandom, $urandom, $urandom, $urandom};
+    end
+    if (din_valid && din_ready) begin
+      progress_cycle = cycle;
+      din_data <= {$urandom, $urandom, $urandom, $urandom};
+    end
+    loc_valid <= 1'b1;
+    loc_last <= 1'b0;
+    din_valid <= direct_data;
+    din_last <= 1'b0;
+  endtask
+
   // Check each output beat against its sector, which leaves in the order it came in
   task automatic watch_output();
     logic [BEAT_BITS-1:0] expected;
@@ -321,7 +385,10 @@ module pcse_engine_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (rst_n) begin
+    check_reset_edges();
+    if (direct) begin
+      drive_direct();
+    end else if (rst_n) begin
       watch_output();
       drive_locators();
       drive_data();
@@ -467,6 +534,59 @@ module pcse_engine_tb;
     end
   endtask
 
+  // Inputs offered while rst_n falls and rises, at several phases of the clock. The last cuts leave the
+  // data input idle, so that din_free is high when the reset arrives.
+  task automatic run_reset_ready();
+    localparam int CUTS = 9;
+    real phases[3] = '{0.1, 0.5, 0.9};
+    bit data_offered;
+
+    for (int r = 0; r < CUTS; r++) begin
+      engine_reset();
+      step(4);
+
+      // Offer the inputs to an idle engine, then pull rst_n low between two edges
+      data_offered = r < 6;
+      direct_data = data_offered;
+      direct = 1'b1;
+      step(r / 3 % 2);
+      @(posedge clk);
+      #(phases[r % 3] * period_ns);
+      rst_n = 1'b0;
+      while (reset_edges < 2) step();
+      $display("[%0d] reset_ready %0d: rst_n low %.1f cycles after an edge, data offered %b; loc_valid loc_ready din_valid din_ready din_free %b before the reset, %b after edge 1",
+               cycle, r + 1, phases[r % 3], data_offered, rest_ports, fall_ports);
+      if (!fall_ports[4] || fall_ports[2] != data_offered)
+        fail($sformatf("reset_ready %0d: inputs offered at edge 2 of the reset %b, expected locator 1 and data %b", r + 1,
+                       {fall_ports[4], fall_ports[2]}, data_offered));
+      if (!data_offered && !rest_ports[0])
+        fail($sformatf("reset_ready %0d: din_free low before the reset with the data input idle", r + 1));
+
+      // Release between two edges with the inputs still offered
+      while (reset_edges < RESET_CYCLES) step();
+      @(posedge clk);
+      #(phases[(r + 1) % 3] * period_ns);
+      rst_n = 1'b1;
+      while (release_edges < 3) step();
+      $display("[%0d] reset_ready %0d: rst_n high %.1f cycles after an edge, loc_valid loc_ready din_valid din_ready din_free %b after edge 2",
+               cycle, r + 1, phases[(r + 1) % 3], release_ports);
+      if (release_ports != {2'b11, data_offered, 2'b11})
+        fail($sformatf("reset_ready %0d: no transfer on each offered input at edge 3 of the release (%b)", r + 1,
+                       release_ports));
+      direct = 1'b0;
+    end
+
+    // Check that the engine still corrects sectors
+    engine_reset();
+    $display("[%0d] reset_ready: sectors after the cuts", cycle);
+    for (int i = 0; i < CONTEXTS + 1; i++) begin
+      chosen.delete();
+      choose_random($urandom_range(T_MAX, 0), 0, LAST_DATA);
+      push_sector(chosen.size(), 32);
+    end
+    wait_done("reset_ready");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -482,11 +602,13 @@ module pcse_engine_tb;
     step(RESET_CYCLES);
     rst_n = 1'b1;
     progress_cycle = cycle;
+    reset_armed = 1'b1;
     $display("[%0d] reset released", cycle);
 
     case (test_name)
       "stalls": run_stalls();
       "reset": run_reset();
+      "reset_ready": run_reset_ready();
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
 

@@ -17,7 +17,8 @@ module pcse_top_tb;
   localparam int CASE_LIMIT = 256;
   localparam int RESET_CYCLES = 16;
   localparam int RESET_SETTLE = 4;
-  localparam int RELEASE_SETTLE = 3;
+  localparam int RELEASE_SETTLE = 4;
+  localparam int READY_FALL_EDGES = 3;
   localparam int ERROR_LIMIT = 10;
   localparam int MALFORMED_DEGREE = 63;
 
@@ -28,6 +29,12 @@ module pcse_top_tb;
   // Slack over one search for a sector that starts at once, covering fill, staging, drain and three
   // sectors ahead of it at the egress
   localparam int FIRST_ROUND_SLACK = 1000;
+
+  // Cycles from the later half of a sector to the start of its context, when its engine has a context free
+  // and every earlier sector of that engine has started, and from the end of its search to its first output
+  // beat with the egress free
+  localparam int START_BOUND = 50;
+  localparam int DRAIN_LATENCY = 32;
 
   // Locator packet forms
   localparam int FORM_GOOD = 0;
@@ -261,6 +268,7 @@ module pcse_top_tb;
     int entry_flip_count[$];
     bit entry_seen[$];
     int entry_end_cycle[$];
+    int entry_out_cycle[$];
     int flip_positions[$];
     int tag_entry[int];
 
@@ -297,6 +305,7 @@ module pcse_top_tb;
       entry_loc_flag.push_back(loc_error_expected);
       entry_seen.push_back(1'b0);
       entry_end_cycle.push_back(0);
+      entry_out_cycle.push_back(0);
       entry_flip_first.push_back(flip_positions.size());
       if (malformed) begin
         entry_degree.push_back(MALFORMED_DEGREE);
@@ -505,6 +514,7 @@ module pcse_top_tb;
       entry_flip_count.delete();
       entry_seen.delete();
       entry_end_cycle.delete();
+      entry_out_cycle.delete();
       flip_positions.delete();
       tag_entry.delete();
       sector_raw.delete();
@@ -600,6 +610,9 @@ module pcse_top_tb;
   int reset_edges = 0;
   int release_edges = 0;
   bit reset_reported = 1'b0;
+  logic [3:0] room_ports = '0;
+  logic [3:0] fall_ports = '0;
+  logic [3:0] release_ports = '0;
   bit loc_error_allowed = 1'b0;
   bit din_error_allowed = 1'b0;
   bit loc_error_before = 1'b0;
@@ -619,15 +632,17 @@ module pcse_top_tb;
     return $urandom_range(longest, 1);
   endfunction
 
-  // Check reset values
+  // Check reset values. Edge n is the n-th rising edge of clk that samples rst_n at its new level, and the
+  // ports read here hold their values from after edge n - 1.
   task automatic check_reset_state();
     if (rst_n) begin
       reset_edges = 0;
       release_edges++;
+      if (release_edges == RELEASE_SETTLE + 1) release_ports = {loc_valid, loc_ready, din_valid, din_ready};
 
-      // Keep ready low while the release passes the two synchronizer stages
+      // Keep ready low while the release passes the synchronizer and the top's reset register
       if (checks_started && release_edges <= RELEASE_SETTLE && (loc_ready || din_ready) && !reset_reported) begin
-        fail($sformatf("ready high %0d cycles after rst_n rose, inside the synchronizer (loc_ready %b, din_ready %b)",
+        fail($sformatf("ready high %0d cycles after rst_n rose, before the top's logic left reset (loc_ready %b, din_ready %b)",
                        release_edges, loc_ready, din_ready));
         reset_reported = 1'b1;
       end
@@ -637,12 +652,21 @@ module pcse_top_tb;
     reset_edges++;
     release_edges = 0;
     if (reset_edges == 1) reset_reported = 1'b0;
-    if (!checks_started || reset_edges <= RESET_SETTLE || reset_reported) return;
-    if (loc_ready || din_ready) begin
-      fail($sformatf("ready high %0d cycles into reset (loc_ready %b, din_ready %b)", reset_edges, loc_ready,
-                     din_ready));
+    if (reset_edges == READY_FALL_EDGES) room_ports = {loc_valid, loc_ready, din_valid, din_ready};
+    if (reset_edges == READY_FALL_EDGES + 1) fall_ports = {loc_valid, loc_ready, din_valid, din_ready};
+    if (!checks_started || reset_edges <= READY_FALL_EDGES || reset_reported) return;
+
+    // Take no beat once the top's own reset register has fallen
+    if ((loc_valid && loc_ready) || (din_valid && din_ready)) begin
+      fail($sformatf("beat taken at edge %0d of the reset, after the reset reached the top's logic (loc %b%b, din %b%b)",
+                     reset_edges, loc_valid, loc_ready, din_valid, din_ready));
+      reset_reported = 1'b1;
+    end else if (loc_ready || din_ready) begin
+      fail($sformatf("ready high after edge %0d of the reset (loc_ready %b, din_ready %b)", reset_edges - 1,
+                     loc_ready, din_ready));
       reset_reported = 1'b1;
     end
+    if (reset_edges <= RESET_SETTLE) return;
     if (dout_valid || dout_last || dout_uncorrectable || dout_over_threshold || loc_error || din_error) begin
       fail($sformatf("outputs not at reset values %0d cycles into reset (dout_valid %b dout_last %b uncorrectable %b over_threshold %b loc_error %b din_error %b)",
                      reset_edges, dout_valid, dout_last, dout_uncorrectable, dout_over_threshold,
@@ -702,6 +726,7 @@ module pcse_top_tb;
           out_entry = number;
           out_order.push_back(number);
           model.entry_seen[number] = 1'b1;
+          model.entry_out_cycle[number] = cycle;
           model.expect_sector(number);
           errors_expected = COUNT_BITS'(model.entry_found[number]);
           uncorrectable_expected = model.expect_uncorrectable(number);
@@ -909,6 +934,11 @@ module pcse_top_tb;
   // Release rst_n after the minimum length
   task automatic reset_end();
     step(RESET_CYCLES - RESET_SETTLE - 1);
+    release_reset();
+  endtask
+
+  // Raise rst_n and arm the output and flag checks
+  task automatic release_reset();
     rst_n = 1'b1;
     loc_error_allowed = 1'b0;
     din_error_allowed = 1'b0;
@@ -978,6 +1008,10 @@ module pcse_top_tb;
            loc_busy || din_busy)
       step();
     $display("[%0d] %s done, %0d sectors out", cycle, phase, model.completed);
+  endtask
+
+  task automatic wait_streams();
+    while (model.loc_queue_data.size() > 0 || model.din_queue_data.size() > 0 || loc_busy || din_busy) step();
   endtask
 
   task automatic wait_quiet(int cycles);
@@ -1634,6 +1668,102 @@ module pcse_top_tb;
     wait_done("relocate");
   endtask
 
+  // A locator delivery to an engine whose staging register is full must not hold the locators of the others
+  task automatic run_stalled_delivery();
+    localparam int SETTLE = 300;
+    int number;
+    int arrival;
+    int latency;
+    int limit;
+
+    $display("[%0d] stalled_delivery: engine 0 alone", cycle);
+    model.push_config(4'b0001, THRESHOLD_RESET);
+    wait_streams();
+    step(SETTLE);
+
+    $display("[%0d] stalled_delivery: %0d pairs for the %0d contexts of engine 0", cycle, CONTEXTS + 2, CONTEXTS);
+    for (int i = 0; i < CONTEXTS + 2; i++) model.push_random_pair(0, T_MAX);
+    wait_streams();
+    step(SETTLE);
+
+    $display("[%0d] stalled_delivery: engine 3 alone, one more pair", cycle);
+    model.push_config(4'b1000, THRESHOLD_RESET);
+    wait_streams();
+    step(SETTLE);
+    number = model.entry_tag.size();
+    model.push_random_pair(0, T_MAX);
+    wait_streams();
+    arrival = (loc_accept_cycle > din_accept_cycle) ? loc_accept_cycle : din_accept_cycle;
+    $display("[%0d] stalled_delivery: sector %0d in, last locator beat at %0d, last data beat at %0d", cycle,
+             number, loc_accept_cycle, din_accept_cycle);
+    wait_done("stalled_delivery");
+
+    latency = model.entry_out_cycle[number] - arrival;
+    limit = SEARCH_CYCLES + DRAIN_LATENCY + START_BOUND;
+    $display("[%0d] stalled_delivery: sector %0d out %0d cycles after both halves, limit %0d (search %0d, drain %0d, start %0d)",
+             cycle, number, latency, limit, SEARCH_CYCLES, DRAIN_LATENCY, START_BOUND);
+    if (latency > limit)
+      fail($sformatf("stalled_delivery: sector %0d (tag %h) out %0d cycles after its locator and data, limit %0d",
+                     number, model.entry_tag[number], latency, limit));
+  endtask
+
+  // Both streams offer beats while rst_n falls and rises, at several phases of the clock and of the packets
+  task automatic run_reset_ready();
+    localparam int CUTS = 9;
+    real phases[3] = '{0.1, 0.5, 0.9};
+    int loc_room = 0;
+    int din_room = 0;
+    int target;
+
+    for (int r = 0; r < CUTS; r++) begin
+      // Queue more traffic than the cut can take
+      set_stalls(0, 1, 0, 1, 0, 1);
+      for (int i = 0; i < 8; i++) model.push_random_pair(0, T_MAX);
+      target = loc_beats_accepted + LOCATOR_BEATS * (1 + r / 3) + r % LOCATOR_BEATS;
+      while (loc_beats_accepted < target || !loc_busy || !din_busy) step();
+
+      // Pull rst_n low between two edges
+      @(posedge clk);
+      #(phases[r % 3] * period_ns);
+      output_armed = 1'b0;
+      flags_armed = 1'b0;
+      rst_n = 1'b0;
+      $display("[%0d] reset_ready %0d: rst_n low %.1f cycles after an edge, at locator beat %0d and data beat %0d",
+               cycle, r + 1, phases[r % 3], loc_beats_accepted % LOCATOR_BEATS, din_beats_accepted % SECTOR_BEATS);
+      while (reset_edges <= RESET_SETTLE) step();
+      $display("[%0d] reset_ready %0d: loc_valid loc_ready din_valid din_ready %b after edge %0d, %b after edge %0d",
+               cycle, r + 1, room_ports, READY_FALL_EDGES - 1, fall_ports, READY_FALL_EDGES);
+      if (!fall_ports[3] || !fall_ports[1])
+        fail($sformatf("reset_ready %0d: a stream was not offered at edge %0d of the reset (loc_valid %b, din_valid %b)",
+                       r + 1, READY_FALL_EDGES + 1, fall_ports[3], fall_ports[1]));
+      if (room_ports[2]) loc_room++;
+      if (room_ports[0]) din_room++;
+
+      // Offer new streams through the release
+      clear_streams();
+      for (int i = 0; i < 4; i++) model.push_random_pair(0, T_MAX);
+      while (reset_edges < RESET_CYCLES) step();
+      @(posedge clk);
+      #(phases[(r + 1) % 3] * period_ns);
+      release_reset();
+      while (release_edges <= RELEASE_SETTLE) step();
+      $display("[%0d] reset_ready %0d: rst_n high %.1f cycles after an edge, loc_valid loc_ready din_valid din_ready %b after edge %0d",
+               cycle, r + 1, phases[(r + 1) % 3], release_ports, RELEASE_SETTLE);
+      if (release_ports != 4'b1111)
+        fail($sformatf("reset_ready %0d: no transfer on both streams at edge %0d of the release (loc %b%b, din %b%b)",
+                       r + 1, RELEASE_SETTLE + 1, release_ports[3], release_ports[2], release_ports[1],
+                       release_ports[0]));
+      wait_done($sformatf("reset_ready %0d", r + 1));
+    end
+
+    // Check that some cut found each input slice with room just before the reset reached it
+    $display("[%0d] reset_ready: loc_ready high after edge %0d in %0d of %0d cuts, din_ready in %0d", cycle,
+             READY_FALL_EDGES - 1, loc_room, CUTS, din_room);
+    if (loc_room == 0 || din_room == 0)
+      fail($sformatf("reset_ready: loc_ready high after edge %0d in %0d cuts and din_ready in %0d, so a slice with room was never cut",
+                     READY_FALL_EDGES - 1, loc_room, din_room));
+  endtask
+
   // Check the end of a run
   task automatic finish_run();
     int missing = 0;
@@ -1686,6 +1816,8 @@ module pcse_top_tb;
       "reset": run_reset();
       "threshold_equal": run_threshold_equal();
       "relocate": run_relocate();
+      "stalled_delivery": run_stalled_delivery();
+      "reset_ready": run_reset_ready();
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -20,6 +20,8 @@ runs=(
   "+test=reset +seed=1"
   "+test=reset +seed=2"
   "+test=threshold_equal +seed=1"
+  "+test=stalled_delivery +seed=1"
+  "+test=reset_ready +seed=1"
 )
 
 if ! tests/build_bench.sh rtl "$build"; then
