@@ -12,9 +12,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Capture holds scan_en low, so the capture pulse loads D through every scan flop as in functional mode
-set_case_analysis 0 [get_ports scan_en]
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -69,3 +66,10 @@ set_input_delay {*}$outside -max 450 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 450 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Scan enable
+# Leave scan_en free in capture, so that its net to every scan flop and clock gate is timed. The test protocol
+# changes it at least 2.5 ns before the next scan clock edge (interface specification, section Test ports),
+# and the top's share brings it to this pin within 3.5 ns of the edge that opens the held period, which leaves
+# 1.5 ns inside the engine. The hold check stays at that edge.
+set_input_delay {*}$outside -max 3500 [get_ports scan_en]

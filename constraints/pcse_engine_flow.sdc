@@ -72,8 +72,12 @@ set_output_delay {*}$outside -max 450 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Scan enable
-# scan_en changes only while every scan clock is held low for a period, and each sign-off mode holds it
-# constant, so the flow gives it five clk periods (4.5 ns, within the 5 ns shift period) rather than
-# buffer its 4,844 loads for 909 ps. The hold check stays at the launch edge.
+# The test protocol changes scan_en only while every scan clock is held low for a period, at least 2.5 ns
+# before the next scan clock edge (interface specification, section Test ports). The top's share reaches
+# this pin at most 3.5 ns after the edge that opens the held period, which leaves 1.5 ns to the next edge
+# inside the engine, as the capture constraints time it at sign-off. Here the clock is clk, so the next
+# scan edge is taken as the fifth clk edge (4,545 ps) and the pin's delay as 3,045 ps, the same 1.5 ns.
+# The hold check stays at the launch edge, since scan_en changes a whole period after the last edge.
+set_input_delay {*}$outside -max 3045 [get_ports scan_en]
 set_multicycle_path -setup 5 -from [get_ports scan_en]
 set_multicycle_path -hold 4 -from [get_ports scan_en]

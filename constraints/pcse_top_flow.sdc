@@ -111,13 +111,33 @@ for {set group 0} {$group < 4} {incr group} {
   }
 }
 
-# The tester moves scan_en a fifth of the scan period after a group 0 edge
+# Scan enable
+# The test protocol changes scan_en only while every scan clock is held low for a period, at least 2.5 ns
+# before the next scan clock edge (interface specification, section Test ports). Counted from the group 0
+# edge that opens the held period, the pin moves at most 2.5 ns later, and the next edge is the next group 0
+# edge, 5 ns after it: the capture pulse, or the first shift edge. The capture constraints time the same
+# window at sign-off.
 set outside [at_mean_arrival scan_clk0]
-set_input_delay {*}$outside -max 1000 [get_ports scan_en]
+set_input_delay {*}$outside -max 2500 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
-# Give scan_en a second scan period, because the test protocol holds every scan clock low for one period
-# around each change of scan_en. Timed against the next staggered edge, 1250 ps after group 0, it read
-# 1.4 ns short, and the placer pulled every flop towards its pin.
-set_multicycle_path -setup 2 -from [get_ports scan_en]
-set_multicycle_path -hold 1 -from [get_ports scan_en]
+# After the held period the first edge of group g comes g x 1.25 ns after the group 0 edge, one period after
+# the edge that the timer pairs with the launch by default (g x 1.25 ns after launch, inside the held
+# period, where no group clock rises). So groups 1 to 3 are timed at their second edge, and their hold check
+# stays at the launch edge.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+
+# The selects of the clock multiplexers must settle before the next scan clock edge reaches the
+# multiplexer, so check each select against the clock input that it gates. B2 and C2 take the shift and
+# capture selects, and A2 takes only test_mode, which is static.
+foreach mux [get_cells u_clkmux_*.u_cell] {
+  set mux_name [get_full_name $mux]
+  set_data_check -rise_from [get_pins $mux_name/B1] -to [get_pins $mux_name/B2] -setup 0
+  set_data_check -rise_from [get_pins $mux_name/C1] -to [get_pins $mux_name/C2] -setup 0
+}
+
+# A data check is a zero-cycle check, which pairs a select with the same edge of scan_clk0. Move it to the
+# next edge, the one after the held period, as for the registers. For registers on scan_clk0 this is the
+# default, and the selects of groups 1 to 3 take the multicycle of their clocks above.
+set_multicycle_path -setup 1 -from [get_ports scan_en] -to [get_clocks scan_clk0]
