@@ -392,7 +392,7 @@ that samples the new level of ``rst_n`` as edge 1, the ports behave as follows.
      - after ``rst_n`` falls
      - after ``rst_n`` rises
    * - ``loc_ready``, ``din_ready``
-     - low after edge 4
+     - low after edge 3
      - high after edge 4, first transfer at edge 5
    * - ``dout_valid``, ``dout_last``, ``dout_uncorrectable``, ``dout_over_threshold``, ``loc_error``,
        ``din_error``
@@ -462,14 +462,18 @@ ordinary input. Each pattern follows this protocol.
 
 #. Shift with ``scan_en`` at 1 and the four staggered scan clocks.
 #. Keep all four scan clocks low for one full period (5 ns) after the last shift edge, and change
-   ``scan_en`` to 0 only in this period.
+   ``scan_en`` to 0 only in this period, at least 2.5 ns before the capture pulse.
 #. Give one capture pulse on ``scan_clk0``. ``scan_clk1`` to ``scan_clk3`` are not used in capture.
-#. Keep all scan clocks low for one full period again, and change ``scan_en`` to 1 only in this period.
+#. Keep all scan clocks low for one full period again, and change ``scan_en`` to 1 only in this period, at
+   least 2.5 ns before the first shift edge on ``scan_clk0``.
 #. Shift out, which also shifts in the next pattern.
 
 The dead periods are needed because the aligned capture edge can't follow the last shift edge of group 3
-directly, and a change of ``scan_en`` is timed only against the clocks being low. The clock multiplexers
-then switch while their inputs are low.
+directly. The clock multiplexers switch while their inputs are low. The ``capture`` constraints of both
+levels time ``scan_en`` in this window at both corners: at the top from the pin to every scan flop, clock
+gate, engine pin and multiplexer select, with the pin moving up to 2.5 ns after a ``scan_clk0`` edge and
+the next edge 5 ns after it, and in an engine from its pin, which it reaches up to 3.5 ns after that edge,
+to every scan flop and clock gate.
 
 The scan shift simulation runs without delays. It checks the stitching, the order of the staggered groups
 and the protocol above, but not the timing between the groups. That timing rests on the ``shift`` timing

@@ -295,11 +295,13 @@ read back. The status bits appear directly on their output ports.
    * - ``loc_error``
      - 1
      - 0
-     - Set by any malformed packet on the locator stream and held until reset.
+     - Set by any malformed packet on the locator stream and held until reset. It is set at the edge after
+       the one that accepts the faulty beat, or later while the beat waits in the input slice.
    * - ``din_error``
      - 1
      - 0
-     - Set by a wrong ``din_last`` and held until reset.
+     - Set by a wrong ``din_last`` and held until reset. It is set at the edge after the one that accepts
+       the faulty beat, or later while the beat waits in the input slice.
 
 Flow control
 ------------
@@ -324,7 +326,7 @@ The streams behave as follows in normal operation:
 * The dispatcher sends one whole data sector to one engine at a time. While no enabled engine shows
   ``din_free``, the input slice takes up to two beats and then ``din_ready`` falls. Because an engine
   writes each beat as two SRAM words, the data stream accepts on average at most one beat every two
-  cycles. This is nearly three times the rate that the block needs at full throughput.
+  cycles. This is about twice the rate that the block needs at full throughput.
 * A corrected sector goes out as 64 beats from one engine, with ``dout_last`` on beat 63. ``dout_valid`` can
   be low between beats of a sector, but no beat of another sector is sent before ``dout_last``.
   ``dout_tag``, ``dout_errors``, ``dout_uncorrectable`` and ``dout_over_threshold`` are held for all 64
@@ -335,9 +337,11 @@ The streams behave as follows in normal operation:
 An engine's ports follow the same handshake rules, with these additions:
 
 * The engine stages one locator at a time, and the top always sends a locator as five beats with
-  ``loc_last`` on beat 4. The engine's ``loc_ready`` comes from its input slice, so it can be high while a
-  locator is staged. The slice then takes up to two beats of the next locator, which wait until the staging
-  register is empty, and the sender must be able to stall in the middle of a locator.
+  ``loc_last`` on beat 4. The engine's ``loc_ready`` falls at the edge at which the engine takes beat 4 and
+  rises again at the edge at which a context loads the staged locator. While ``loc_ready`` is high the
+  staging register is empty, so a locator whose five beats are offered in consecutive cycles is taken
+  without a stall. The dispatcher starts a delivery only to an engine whose ``loc_ready`` it has seen high,
+  so a delivery never stalls part way and never holds up the deliveries to the other engines.
 * The engine's k-th sector since reset goes to SRAM k mod 4, slot (k / 4) mod 2. ``din_free`` is high when
   that slot is free and no sector is being filled. It falls no later than the cycle after the first beat of
   a sector is accepted, and rises no earlier than the cycle after its last beat is accepted.
@@ -577,13 +581,18 @@ order is free.
      - Locators before the packet keep the old threshold, and locators after it take the new one.
    * - Dispatcher engine choice
      - Several enabled engines show ``din_free``
-     - Round robin, starting after the engine that was served last.
+     - Round robin, starting after the engine that was served last. After a reset, ``u_engine0`` comes first.
    * - Egress arbiter
      - Several engines have a finished sector
-     - Round robin, starting after the engine that was granted last. A grant covers a whole sector.
+     - Round robin, starting after the engine that was granted last. After a reset, ``u_engine0`` comes
+       first. A grant covers a whole sector.
    * - A sector's locator and data
      - Either arrives first
-     - The order is free. A context starts when both are present.
+     - The order is free. A context starts when both are present. It loads the locator at most 50 cycles
+       after the later of the two is complete at the block's port (beat 4 of a well-formed locator or beat 63
+       of the sector taken), when its context is idle and every earlier sector of its engine has started. A
+       correction or a drain on the sector's SRAM has priority over the fill, and the drain of the SRAM's
+       other slot can add up to 128 cycles.
    * - Engine staging register
      - Next locator and the contexts
      - One locator is staged at a time and loaded only into the next context to finish, in the cycle of its
@@ -620,10 +629,11 @@ not be. Clock gates are not forced open in reset. Only data registers without a 
 the output flags that must clear run on the ungated clock.
 
 No port accepts a transfer while the logic behind it is in reset. Each ready output (``loc_ready`` and
-``din_ready`` of the top, ``loc_ready``, ``din_ready`` and ``din_free`` of an engine) is low from the cycle in
-which the reset reaches its logic until the first cycle after the reset ends. The table counts rising edges
-of ``clk`` from the first edge that samples the new level of ``rst_n``, which is edge 1. An asynchronous
-change of ``rst_n`` is taken at the first or the second edge after it.
+``din_ready`` of the top, ``loc_ready``, ``din_ready`` and ``din_free`` of an engine) clears one edge ahead of
+the logic behind it, so it is low from the cycle in which the reset reaches that logic. It rises at the first
+edge at which that logic is out of reset. The table counts rising edges of ``clk`` from the first edge that
+samples the new level of ``rst_n``, which is edge 1. An asynchronous change of ``rst_n`` is taken at the
+first or the second edge after it.
 
 .. list-table::
    :header-rows: 1
@@ -633,28 +643,32 @@ change of ``rst_n`` is taken at the first or the second edge after it.
      - after ``rst_n`` falls
      - after ``rst_n`` rises
    * - ``loc_ready``, ``din_ready``
-     - low after edge 4
+     - low after edge 3
      - high after edge 4, first transfer at edge 5
    * - ``dout_valid``, ``dout_last``, ``dout_uncorrectable``, ``dout_over_threshold``, ``loc_error``,
        ``din_error``
      - 0 after edge 4
      - 0 until a result or an error
    * - engine ``loc_ready``, ``din_ready``, ``din_free``
-     - low after edge 5
+     - low after edge 4
      - high after edge 5
    * - engine ``dout_valid``
      - 0 after edge 5
      - 0 until a sector is drained
 
-``dout_data``, ``dout_tag`` and ``dout_errors`` are meaningful only while ``dout_valid`` is high. At an
-engine's own ports, ``dout_tag``, ``dout_errors``, ``dout_uncorrectable`` and ``dout_over_threshold`` are
-reset to 0, and ``dout_data`` and ``dout_last`` are not reset. Your drivers must not rely on the release
-figure and should wait for ready.
+``dout_data``, ``dout_tag`` and ``dout_errors`` are meaningful only while ``dout_valid`` is high. While
+``dout_valid`` is low, the ``dout_*`` outputs keep the values of the last beat sent, or after a reset the
+reset values of the flags, and your receiver must ignore them. At an engine's own ports, ``dout_tag``,
+``dout_errors``, ``dout_uncorrectable`` and ``dout_over_threshold`` are reset to 0, and ``dout_data`` and
+``dout_last`` are not reset. Your drivers must not rely on the release figure and should wait for ready. In
+test mode ``rst_n`` bypasses the synchronizer, so every edge of the table comes two edges earlier, counted on
+the scan clock.
 
 ``rst_n`` must be held low for at least 16 cycles of ``clk``. The derivation follows.
 
 #. Every register of the top sees the reset for as many edges as the synchronizer's first stage samples
-   ``rst_n`` low, from edge 4 on, and every register of an engine from edge 5 on.
+   ``rst_n`` low, from edge 4 on, and every register of an engine from edge 5 on. The ready registers see
+   it from one edge earlier.
 #. A register with a reset clears at its first reset edge. The pipeline registers without a reset hold only
    data behind valid bits that clear, so nothing has to be flushed and no clock gate has to open.
 #. The top registers what it sees of each engine (``din_free``, ``loc_ready`` and ``dout_valid``). Its
@@ -781,12 +795,18 @@ You must follow this protocol:
 
 #. Shift with ``scan_en`` at 1 and the four staggered scan clocks.
 #. After the last shift edge, keep all four scan clocks low for one full period (5 ns). Change ``scan_en`` to 0
-   only in this period.
-#. Give one capture pulse on ``scan_clk0``.
-#. Keep all scan clocks low for one full period again, and change ``scan_en`` to 1 only in this period.
+   only in this period, and at least 2.5 ns before the capture pulse.
+#. Give one capture pulse on ``scan_clk0``. ``scan_clk1`` to ``scan_clk3`` stay low.
+#. Keep all scan clocks low for one full period again. Change ``scan_en`` to 1 only in this period, and at
+   least 2.5 ns before the first shift edge, which is the rising edge of ``scan_clk0``.
 #. Shift out, which also shifts in the next pattern.
 
-``rst_n`` acts as an ordinary input in test mode. The four scan clocks are asynchronous to ``clk``.
+Both times count at the block's pins, from the change of ``scan_en`` to the rising edge of the scan clock.
+The block needs them to carry ``scan_en`` to every scan flop, every clock gate and the selects of the clock
+multiplexers, which must settle while every scan clock is low.
+
+``rst_n`` acts as an ordinary input in test mode. The four scan clocks are asynchronous to ``clk``. In
+``capture`` every register runs on ``scan_clk0`` and the logic works as in functional mode.
 
 Supply
 ------

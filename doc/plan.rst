@@ -552,11 +552,14 @@ the top would pass 500, so ``NP`` = 11, ``NT`` = 8 and ``NS`` = 52. The RTL ties
 ``scan_out`` bit low, and the stitching script (``flow/scripts/scan_stitch.tcl``) takes the tied outputs and
 the unused inputs as the level's own chains.
 
-The aligned capture edge can't follow the last shift edge of group 3 directly, and a change of ``scan_en``
-would otherwise be a timed path to every flop. The test protocol therefore keeps all scan clocks low for
-one full period between the last shift and the capture pulse, and again between the capture pulse and the
-next shift, and ``scan_en`` changes only in those periods. The clock multiplexers then switch while their
-inputs are low. The steps are given in the interface specification, section Test ports.
+The aligned capture edge can't follow the last shift edge of group 3 directly. The test protocol therefore
+keeps all scan clocks low for one full period between the last shift and the capture pulse, and again
+between the capture pulse and the next shift, and ``scan_en`` changes only in those periods, at least
+2.5 ns before the next scan clock edge. The clock multiplexers then switch while their inputs are low. Of
+the 2.5 ns, the top takes 1.0 ns from its pin to the engine pins and an engine 1.5 ns from its pin to its
+scan flops and clock gates, both less the setup time and clock uncertainty. The ``capture`` constraints
+time this window at both levels and corners, and the flow constraints hold the same window. The steps are
+given in the interface specification, section Test ports.
 
 Spare cells
 -----------
@@ -989,14 +992,23 @@ entries. Sequence numbers of 7 bits, with the guard in section Intake and queue,
 aliases.
 
 Neither 128-number guard is reached in normal operation. The intake's guard needs one locator to wait in
-the queue while 64 later sectors are dispatched, and the dispatcher's guard while 96 are. An engine stages
-the locator of a sector at most one search after the sector is dispatched to it, because it then holds all
-its earlier sectors and the contexts they need are free or finish within that search. That is 5836 cycles
-plus about 200 for deliveries and fills, in which the data bus, at one sector per 129 cycles at most,
-dispatches at most 47 sectors. The guards therefore protect against a fault only. This bound is derived by
-hand, and no bench run reaches either guard. The formal checks of the guards (``make formal``) prove them
-unreachable by induction, with no assumption on engine latency, for one reset from power-up in functional
-mode.
+the queue while 64 later sectors are dispatched, and the dispatcher's guard while 96 are.
+
+A delivery never stalls, because the dispatcher starts one only to an engine whose ``loc_ready`` it has seen
+high, and an engine keeps ``loc_ready`` low from the last beat of a locator until a context loads that
+locator. A delivery therefore occupies the dispatcher for 9 cycles, or 10 when its queue read loses to an
+intake write, and an engine that can take its pending locator waits for at most three deliveries to the other
+engines. Its locator is then staged at most 42 cycles after its previous sector starts, and the sector starts
+at most 47 cycles after that previous start if its context is free and its data is filled.
+
+An engine stages the locator of a sector at most one search and 183 cycles after the sector is dispatched to
+it and the locator is pending. The engine then holds all its earlier sectors, and the contexts they need are
+free or finish within that search. At most three of those sectors are left to start after it, at 47 cycles
+each, before the 42 cycles of this sector's own delivery. With the longest search, 5836 cycles at P = 6, that
+is 6019 cycles, in which the data bus, at one sector per 129 cycles at most, dispatches at most 47 sectors.
+The guards therefore protect against a fault only. This bound is derived by hand, and no bench run reaches
+either guard. The formal checks of the guards (``make formal``) prove them unreachable by induction, with no
+assumption on engine latency, for one reset from power-up in functional mode.
 
 Area and die
 ~~~~~~~~~~~~

@@ -1,10 +1,11 @@
 RTL freeze of the full-rate block
 =================================
 
-The RTL of release 2.0 is frozen at commit 7744b68, the last commit that changed ``rtl/``. Both levels were
-taken to GDS from it in the first full pass (record "First full pass of the full-rate block", run
-full_rate_pass1). From here on a change to the RTL needs a reason from a sign-off report, a review finding
-or a failing test, and is listed here with that reason and its commit.
+The RTL of release 2.0 was frozen at commit 7744b68, and both levels were taken to GDS from it in the first
+full pass (record "First full pass of the full-rate block", run full_rate_pass1). The changes after the freeze
+are listed below, and the last commit that changed ``rtl/`` is 26d3f67. From here on a change to the RTL needs
+a reason from a sign-off report, a review finding or a failing test, and is listed here with that reason and
+its commit.
 
 Changes since release 1.4
 -------------------------
@@ -31,6 +32,33 @@ Changes since release 1.4
 
 No RTL change was made for timing or congestion. The placed engine read +39.0 ps of setup at the slow
 corner with ideal clocks and the global route had no overflow at either level.
+
+Changes after the freeze
+------------------------
+
+Both came from failing tests, each added to the project's testbench with the mend, and both levels were
+taken through a new full pass with them (run full_rate_pass2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - change
+     - reason
+     - commit
+   * - an engine's ``loc_ready`` is held low from the edge that takes a locator's last beat until the
+       context that it starts unloads the staging register (``pcse_stage``)
+     - a failing test: the dispatcher delivered a locator to an engine whose staging register was full,
+       stalled after two beats, and so held every other engine's locator for up to a search
+       (``stalled_delivery``, a sector on ``u_engine3`` out 7,513 cycles after both halves against a search
+       of 4,376); with the mend 4,401
+     - 26d3f67
+   * - the ready registers of every input slice clear on the reset one edge ahead of the logic behind them
+       (``pcse_skid``, ``pcse_intake``, ``pcse_sbuf``, ``pcse_stage``)
+     - a failing test: ``loc_ready`` and ``din_ready`` were high in the cycle in which the top's logic was
+       already in reset, so a beat was taken at the edge that cleared the input slice and lost
+       (``reset_ready``, edge 4 of the top's reset and edge 2 of an engine's)
+     - 26d3f67
 
 Sizes at freeze
 ---------------
