@@ -7,9 +7,10 @@ still names a pending locator. The dispatcher's guard (``sequence_busy`` in ``pc
 while the number of the sector 128 before it still waits at the head of a sequence FIFO. No bench run reaches
 either guard, and the record "Cases from the second reading of the plan" argues by hand that no legal stream
 can. These checks were run with SymbiYosys, Yosys and Yices on the frozen RTL, with ``tests/formal/run.sh``,
-which writes its work under ``build/formal/`` and ``build/formal_split/``. Both guards are proved unreachable
-on the harness below: the base case holds, and every assertion of the invariant set passes the induction
-step, checked one assertion at a time.
+which writes its work under ``build/formal/`` and ``build/formal_split/``. On the frozen RTL both guards are
+proved unreachable on the harness below: the base case holds, and every assertion of the invariant set passes
+the induction step, checked one assertion at a time. On the repaired RTL of release 2.0 four fairness
+invariants fail, so the proof is open there (section Repaired locator delivery).
 
 Model
 -----
@@ -27,10 +28,10 @@ real block.
      - how, and why it is safe
    * - ``pcse_engine``
      - Replaced by ``tests/formal/engine_shell.sv``, which keeps the real ``pcse_stage`` and its input slice,
-       so locator beats are taken as in the engine. The context start that empties the stage, ``din_ready``
-       and ``din_free`` are free in every cycle, and the engine sends nothing to the egress. Any search
-       latency, fill order or drain rate is therefore covered, and the proof needs no assumption on engine
-       latency.
+       so locator beats are taken as in the engine. The context start that empties the stage is free in any
+       cycle after a full stage, ``din_ready`` and ``din_free`` are free registers that clear in reset as the
+       engine's do, and the engine sends nothing to the egress. Any search latency, fill order or drain rate
+       is therefore covered, and the model makes no assumption on engine latency.
    * - data beats into the dispatcher and the enable mask
      - ``beat_valid``, ``beat_final`` and ``enable_mask`` are free in every cycle (yosys ``cutpoint``). This
        covers every data stream and every configuration packet, and lets a sector be a single beat.
@@ -633,8 +634,45 @@ time together) and ``serve_number`` (124 s). No check timed out. Other flows ran
 time, and the base case took 52.0 s against 28.6 s on release 1.3. The ``proof``, ``pdr`` and ``pdr_inv``
 tasks were not run on these sources.
 
+Repaired locator delivery
+-------------------------
+
+After the release 2.0 repairs (commit 26d3f67) an engine keeps ``loc_ready`` low from the last beat of a
+locator until a context unloads it, and the input slices' ready registers clear one edge ahead of their
+logic. The harness was brought to that RTL: the shell connects ``port_rst_n``, its context start is a
+register that needs a full stage, as the engine's is, and its ``din_ready`` and ``din_free`` are registers
+that clear on either reset. Ten invariants were restated or added for the held stage (``stage_reset``,
+``slice_ready_spare``, ``send_open`` in place of ``send_full``, ``send_beats``, ``whole_locator``,
+``quiet_ready`` with a one-cycle record of the unload, ``unload_full``, ``seen_empty``, ``chosen_empty``,
+``send_last``), and each passes the induction step. ``make formal`` (``SPLIT_CPUS=11-14``) gave::
+
+   formal: bounded passed in 4 s
+   formal: cover passed in 8 s
+   formal: intake_mutant passed in 5 s
+   formal: dispatch_mutant passed in 5 s
+   formal: proof FAILED in 2752 s
+     split: 2002 assertions in the model, 2002 to check, 4 solvers on CPUs 11,12,13,14, 600 s a check
+     split: base case, steps 0 to 20, passed in 35.1 s
+     split: 4 failed, 1998 passed; base case passed
+   4 passed, 1 failed
+
+The four failures are ``skip_turn`` of each engine, and they are not a weakness of the invariant set. The
+proof rested on a fairness argument: an engine whose head locator has arrived shows ``loc_ready`` within five
+cycles of its own delivery, so the dispatcher skips it at most three times and no number waits longer than
+56 sectors. The repair keeps ``loc_ready`` low while the staging register is held, which is what lets the
+other engines' locators pass, so a held engine is now skipped for as long as its stage is held. The shell's
+start is free in time, so in the model that wait has no bound, and a cover trace of a scratch harness (not in
+the project) reached four skips of engine 0 at step 64. In the block the wait ends when a context finishes,
+within one search, and the plan's bound (section Locator queue) of one search and 183 cycles, at most 47
+sectors dispatched, rests on that. The proof of the guards on the repaired RTL is therefore open: it needs a
+bound on the held time in the harness, from the context's run time, and the age argument restated on it.
+The hand bound is not checked by any run.
+
 Open
 ----
+
+The guards' proof fails on the repaired RTL (section Repaired locator delivery). The rest of this section
+describes the proof of the frozen RTL.
 
 The proof covers the harness under Model, for one reset from power-up in functional mode. Later resets, test
 mode and the engine's own logic behind its staging register are not covered. The abstracted engines and the

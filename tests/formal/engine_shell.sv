@@ -33,7 +33,8 @@ module pcse_engine
 
   logic reset_n;
   logic stage_full;
-  (* anyseq *) logic start;
+  logic start;
+  (* anyseq *) logic start_choice;
   (* anyseq *) logic ready_choice;
   (* anyseq *) logic free_choice;
 
@@ -42,10 +43,21 @@ module pcse_engine
     reset_n <= rst_n;
   end
 
+  // Start a context at any time that the engine can, which is only with the stage full and never in two
+  // cycles running. A start without a staged locator would release the port's hold early.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= !start && stage_full && start_choice;
+    end
+  end
+
   // Keep the real staging register and its input slice
   pcse_stage u_stage (
     .clk        (clk),
     .rst_n      (reset_n),
+    .port_rst_n (rst_n),
     .loc_valid  (loc_valid),
     .loc_ready  (loc_ready),
     .loc_data   (loc_data),
@@ -58,9 +70,16 @@ module pcse_engine
     .threshold  ()
   );
 
-  // Leave the data port free, low in reset
-  assign din_ready = reset_n && ready_choice;
-  assign din_free = reset_n && free_choice;
+  // Leave the data port free, registered and cleared on either reset as in the engine
+  always_ff @(posedge clk) begin
+    if (!reset_n || !rst_n) begin
+      din_ready <= 1'b0;
+      din_free <= 1'b0;
+    end else begin
+      din_ready <= ready_choice;
+      din_free <= free_choice;
+    end
+  end
 
   // Send nothing to the egress
   assign scan_out = '0;

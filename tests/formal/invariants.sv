@@ -38,6 +38,8 @@ module guard_invariants
   logic [ENGINES-1:0][1:0]   slice_beats;
   logic [ENGINES-1:0]        slice_ready;
   logic [ENGINES-1:0]        slice_spare;
+  logic [ENGINES-1:0]        held;
+  logic [ENGINES-1:0]        unload;
 
   // Ghost state
   logic [ENGINES-1:0][SLOTS-1:0][4:0] younger_pops;
@@ -48,6 +50,7 @@ module guard_invariants
   logic [3:0]                settled;
   logic signed [7:0]         gap;
   logic [ENGINES-1:0][3:0]   arrived_in;
+  logic [ENGINES-1:0]        unloaded;
 
   // Derived values
   logic signed [7:0]         lead;
@@ -100,6 +103,10 @@ module guard_invariants
                         pcse_formal.u_top.u_engine2.u_stage.u_input_slice.spare_valid,
                         pcse_formal.u_top.u_engine1.u_stage.u_input_slice.spare_valid,
                         pcse_formal.u_top.u_engine0.u_stage.u_input_slice.spare_valid};
+  assign held = {pcse_formal.u_top.u_engine3.u_stage.held, pcse_formal.u_top.u_engine2.u_stage.held,
+                 pcse_formal.u_top.u_engine1.u_stage.held, pcse_formal.u_top.u_engine0.u_stage.held};
+  assign unload = {pcse_formal.u_top.u_engine3.start, pcse_formal.u_top.u_engine2.start,
+                   pcse_formal.u_top.u_engine1.start, pcse_formal.u_top.u_engine0.start};
   assign slice_beats[0] = 2'(pcse_formal.u_top.u_engine0.u_stage.u_input_slice.out_valid) + 2'(slice_spare[0]);
   assign slice_beats[1] = 2'(pcse_formal.u_top.u_engine1.u_stage.u_input_slice.out_valid) + 2'(slice_spare[1]);
   assign slice_beats[2] = 2'(pcse_formal.u_top.u_engine2.u_stage.u_input_slice.out_valid) + 2'(slice_spare[2]);
@@ -202,6 +209,11 @@ module guard_invariants
       end
     end
 
+    // Remember an unload for one cycle
+    always_ff @(posedge clk) begin
+      unloaded[engine] <= unload[engine];
+    end
+
     // Count cycles since the engine last saw a locator beat
     always_ff @(posedge clk) begin
       if (!top_reset_n) begin
@@ -287,6 +299,7 @@ module guard_invariants
       state_code: assert (state <= 3'd4);
       first_choice: assert (state == 3'd0 || settled >= 4'd7);
       send_count: assert (state != 3'd4 || loc_count <= 3'd4);
+      send_last: assert (state != 3'd4 || pcse_formal.u_top.u_dispatch.engine_loc_last == (loc_count == 3'd4));
       lookup_time: assert (state != 3'd1 || since_choice == '0);
       read_time: assert (state != 3'd2 || since_choice >= 4'd1);
       capture_time: assert (state != 3'd3 || since_choice >= 4'd2);
@@ -334,31 +347,43 @@ module guard_invariants
 
         // Staging register and its input slice, which leave reset a cycle after the top
         if (settled == 4'd1) begin
-          stage_reset: assert (!stage_full[engine] && stage_beats[engine] == '0 && slice_beats[engine] == '0);
+          stage_reset: assert (!stage_full[engine] && !held[engine] && !unload[engine] && stage_beats[engine] == '0
+                               && slice_beats[engine] == '0);
         end
         if (settled >= 4'd2) begin
-          slice_ready_spare: assert (slice_ready[engine] == !slice_spare[engine]);
+          slice_ready_spare: assert (slice_ready[engine] == (!slice_spare[engine] && !held[engine]));
           slice_spare_full: assert (!slice_spare[engine] || slice_beats[engine] == 2'd2);
           stage_count: assert (stage_beats[engine] <= 3'd4);
         end
+        if (settled != '0) begin
+          unload_full: assert (!unload[engine] || (stage_full[engine] && held[engine]));
+          seen_empty: assert (!loc_ready_seen[engine] || (!held[engine] && !stage_full[engine]
+                                                         && slice_beats[engine] == '0 && stage_beats[engine] == '0));
+        end
         sending: assert (loc_valid[engine] == (state == 3'd4 && loc_engine == 2'(engine)));
+        if (settled != '0 && state >= 3'd1 && state <= 3'd3 && loc_engine == 2'(engine)) begin
+          chosen_empty: assert (!held[engine] && !stage_full[engine] && slice_beats[engine] == '0
+                                && stage_beats[engine] == '0);
+        end
         if (settled != '0 && state == 3'd4 && loc_engine == 2'(engine)) begin
-          if (stage_full[engine]) begin
-            send_full: assert (stage_beats[engine] == '0 && 3'(slice_beats[engine]) == loc_count);
-          end else begin
-            send_beats: assert (stage_beats[engine] + 3'(slice_beats[engine]) == loc_count);
-          end
+          send_open: assert (!held[engine] && !stage_full[engine] && !slice_spare[engine]);
+          send_beats: assert (stage_beats[engine] + 3'(slice_beats[engine]) == loc_count);
         end
         if (settled != '0 && !(state == 3'd4 && loc_engine == 2'(engine))) begin
-          whole_locator: assert ((slice_beats[engine] == '0 && stage_beats[engine] == '0)
-                                 || (!stage_full[engine] && 4'(stage_beats[engine]) + 4'(slice_beats[engine]) == 4'd5));
+          whole_locator: assert ((!held[engine] && !stage_full[engine] && slice_beats[engine] == '0
+                                  && stage_beats[engine] == '0)
+                                 || (held[engine] && stage_full[engine] && slice_beats[engine] == '0
+                                     && stage_beats[engine] == '0)
+                                 || (held[engine] && !stage_full[engine]
+                                     && 4'(stage_beats[engine]) + 4'(slice_beats[engine]) == 4'd5));
         end
         quiet_empty: assert (settled == '0 || quiet[engine] < 4'd3
                              || (slice_beats[engine] == '0 && stage_beats[engine] == '0));
         if (settled != '0 && !(state == 3'd4 && loc_engine == 2'(engine)) && quiet[engine] < 4'd3) begin
           quiet_drain: assert (4'(slice_beats[engine]) + quiet[engine] <= 4'd2 || slice_beats[engine] == '0);
         end
-        quiet_ready: assert (settled < 4'd3 || quiet[engine] < 4'd5 || loc_ready_seen[engine]);
+        quiet_ready: assert (settled < 4'd3 || quiet[engine] < 4'd5 || loc_ready_seen[engine] || held[engine]
+                             || unloaded[engine]);
         quiet_choice: assert ((loc_engine == 2'(engine) && (state == 3'd0 || state == 3'd4)) || quiet[engine] == 4'd15
                               || quiet[engine] > since_choice);
 
