@@ -30,14 +30,14 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 # Port budgets against the mean clock arrival
 # The budgets count from one named register. The register nearest the mean, picked in each session, moved in
 # the metal-only release 1.4 on femtoseconds of extracted arrival, so the name is fixed here and only a
-# full-layer pass may choose it again. Over the tree estimate, the flow's extraction at both corners and the
-# view sessions of the first routed pass at 8 positions, this register kept the least worst offset from the
-# mean (0.56% of it, 1.29 ps at most). Once the tree is built its offset from the mean is printed at every
+# full-layer pass may choose it again. On the final layout of the second pass at 8 positions, this register
+# was within 0.10% of the mean in the view sessions of all three corners (0.19 ps at most), and within 0.33%
+# on that pass's global route. Once the tree is built its offset from the mean is printed at every
 # corner. Sessions that write views or hand-off constraints set ::port_reference_strict, and there an offset
 # beyond 1% of the mean, the tolerance that sign-off allows a budget counted from the mean, stops reading.
 # Other sessions (crossing and power tools, which read no parasitics) only print it. Before the tree the
 # budgets count from the ideal clock.
-set reference_name {g_column[3].u_column/group_sum_q[16]$_DFF_P_/CLK}
+set reference_name {g_column[1].u_column/group_sum_q[26]$_DFF_P_/CLK}
 set port_reference [get_pins -quiet $reference_name]
 if {[llength $port_reference] != 1} {
   error "port budgets: the netlist has no reference register $reference_name"

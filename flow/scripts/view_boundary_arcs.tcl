@@ -222,11 +222,48 @@ foreach line [split $text "\n"] {
   lappend out $line
 }
 
+# Read each input's own budget from the constraints as resolved
+# The nominal slack counts the input delay, which the model's check value does not, so an input with a
+# budget of its own (scan_en) moves its sum by the difference.
+set resolved_sdc $liberty_file.budgets.sdc
+write_sdc -no_timestamp $resolved_sdc
+set channel [open $resolved_sdc]
+set resolved [string map [list "\\\n" " "] [read $channel]]
+close $channel
+file delete $resolved_sdc
+set budgets [dict create]
+foreach line [split $resolved "\n"] {
+  if {![regexp {^set_input_delay\s+([-0-9.]+)\s} $line -> delay]} {
+    continue
+  }
+  if {![regexp {\[get_ports \{([^\}]*)\}\]} $line -> ports]} {
+    error "view_boundary_arcs: no port in the resolved line: $line"
+  }
+  foreach side {max min} {
+    if {[string first "-$side" $line] >= 0 || ([string first "-max" $line] < 0 && [string first "-min" $line] < 0)} {
+      foreach port $ports {
+        dict set budgets $port $side $delay
+      }
+    }
+  }
+}
+
 # Check the rewrite
-# The written value plus the nominal slack is the same for every input, but for whole clock periods of a
-# multicycle path, when the model and this script time the same worst paths.
+# The written value plus the nominal slack and the input's own budget is the same for every input, but for
+# whole clock periods of a multicycle path, when the model and this script time the same worst paths.
 foreach check {setup hold} {
-  set sorted [lsort -real -index 0 $offsets($check)]
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  set sign [expr {$check eq "setup" ? 1 : -1}]
+  set corrected {}
+  foreach entry $offsets($check) {
+    lassign $entry offset label
+    set port [lindex $label 0]
+    if {![dict exists $budgets $port $side]} {
+      error "view_boundary_arcs: no $side input delay for $port in the resolved constraints"
+    }
+    lappend corrected [list [expr {$offset + $sign * [dict get $budgets $port $side]}] $label]
+  }
+  set sorted [lsort -real -index 0 $corrected]
   set base [lindex $sorted 0 0]
   foreach entry $sorted {
     lassign $entry offset label
