@@ -55,12 +55,12 @@ plusargs = ["+test=stalls +seed=1", "+test=stalls +seed=2", "+test=reset +seed=1
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
-# Packet lengths are fixed by type, so the engine counts beats and never reads the last-beat flags that the
-# top forwards with each beat
+# Sector length is fixed, so the engine counts the 64 data beats and never reads the last-beat flag that the
+# top forwards with each beat. loc_last is read, since it holds the staging register's ready low.
 [[allow]]
 what = "unread_input"
-names = ["din_last", "loc_last"]
-reason = "the engine counts the five locator beats and the 64 data beats; the top checks the last flags"
+names = ["din_last"]
+reason = "the engine counts the 64 data beats; the top checks din_last"
 
 # The strict comparison planted in the merge must fail the threshold_equal run
 [[fault]]
