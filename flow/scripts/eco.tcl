@@ -139,11 +139,12 @@ proc touch {net_name} {
   }
   dict set touched $net_name $net
 }
-# insert_buffer may append a number to the names that it is given: find the new buffer by its prefix, note
-# its output net, and put it in the group of an exclusive region that holds its location (the top's
-# channel and margins admit repeaters only), so that the legalizer keeps it there
+# insert_buffer may append a number to the names that it is given, and puts the buffer in the module of its
+# loads: find the new buffer by its prefix at any level, note its output net, and put it in the group of an
+# exclusive region that holds its location (the top's channel and margins admit repeaters only), so that the
+# legalizer keeps it there
 proc touch_output {prefix} {
-  set cells [get_cells -quiet ${prefix}*]
+  set cells [get_cells -quiet -hierarchical ${prefix}*]
   if {[llength $cells] != 1} {
     error "eco: expected one new buffer named $prefix, found [llength $cells]"
   }
