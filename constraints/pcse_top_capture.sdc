@@ -52,8 +52,7 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Check each multiplexer select against the clock input that it gates, since the select must settle before
 # the next scan clock edge reaches the multiplexer. C2 takes the capture select of every group, and B2 the
-# shift select, whose clock in this mode is scan_clk0 in group 0 alone. A data check is a zero-cycle check,
-# so move it to the next edge, the one after the held period. For registers this is the default.
+# shift select, whose clock in this mode is scan_clk0 in group 0 alone.
 foreach mux [get_cells u_clkmux_*.u_cell] {
   set mux_name [get_full_name $mux]
   set_data_check -rise_from [get_pins $mux_name/C1] -to [get_pins $mux_name/C2] -setup 0
@@ -61,4 +60,6 @@ foreach mux [get_cells u_clkmux_*.u_cell] {
 foreach mux_name {u_clkmux_top.u_cell u_clkmux_engine0.u_cell} {
   set_data_check -rise_from [get_pins $mux_name/B1] -to [get_pins $mux_name/B2] -setup 0
 }
+# A data check is a zero-cycle check, so move the select checks to the next scan_clk0 edge, the one after the
+# held period, since scan_en moves only after the edge that opens it. For registers this is the default.
 set_multicycle_path -setup 1 -from [get_ports scan_en] -to [get_clocks scan_clk0]

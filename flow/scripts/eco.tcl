@@ -144,7 +144,7 @@ proc touch {net_name} {
 # exclusive region that holds its location (the top's channel and margins admit repeaters only), so that the
 # legalizer keeps it there
 proc touch_output {prefix} {
-  set cells [get_cells -quiet -hierarchical ${prefix}*]
+  set cells [get_cells -quiet -hierarchical *${prefix}*]
   if {[llength $cells] != 1} {
     error "eco: expected one new buffer named $prefix, found [llength $cells]"
   }

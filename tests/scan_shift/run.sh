@@ -122,7 +122,7 @@ echo "scan: built in $((SECONDS - start)) s"
 
 # Simulate, and name the flop behind each capture mismatch
 start=$SECONDS
-limited "$work/obj/scan_bench" +seed="$seed" +verilator+seed+"$seed" > "$work/run.log" 2>&1
+limited "$work/obj/scan_bench" +seed="$seed" +verilator+seed+"$seed" +enable_setup="${SCAN_SIM_ENABLE_SETUP:-2500}" > "$work/run.log" 2>&1
 status=$?
 awk -v chains="$work/chains.txt" '
   BEGIN {

@@ -242,6 +242,25 @@ module scan_bench;
     end
   endtask
 
+  // Hold the stimulus to the protocol: scan_en changes at least 2.5 ns before the next scan clock edge,
+  // which the capture constraints' multicycle on scan_en rests on
+  longint enable_setup = 2500;
+  longint enable_change = 0;
+  logic [3:0] clock_seen = '0;
+
+  initial void'($value$plusargs("enable_setup=%d", enable_setup));
+
+  always @(scan_en) enable_change = $time;
+
+  always @(scan_clock) begin
+    if ((scan_clock & ~clock_seen) != '0 && $time - enable_change < enable_setup) begin
+      $display("scan: scan_en changed %0d ps before a scan clock edge, under %0d ps", $time - enable_change,
+               enable_setup);
+      problems++;
+    end
+    clock_seen = scan_clock;
+  end
+
   task automatic run_test();
     pattern_kind patterns [PATTERNS] = '{RANDOM, ZEROS, ONES, RANDOM, RANDOM, RANDOM, RANDOM, RANDOM};
     int seed;
