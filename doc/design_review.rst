@@ -7,9 +7,10 @@ and the design's own hazards), recomputed its budgets, and kept only the faults 
 R16 to R19 came from a further reading of the plan. Every fix below is in the specification. R20 to R26
 came from reading the first full pass, R27 to R30 from the passes up to release 1.0, R31 and R32 from
 the passes after it, and R33 to R35 from the findings of release 1.3, whose status is that of release
-1.4's release run (commit 20077aa, run relocate_20077aa). R36 to R44 belong to release 2.0, the full-rate
-block at P = 8, and their status is that of its first full pass (run full_rate_pass1), which is not
-signed off. The status of the others gives the result of the covering test or run in the build of release 1.3
+1.4's release run (commit 20077aa, run relocate_20077aa). R36 to R46 belong to release 2.0, the full-rate
+block at P = 8. R36 to R44 give the status of its first full pass (run full_rate_pass1) unless they name the
+second (run full_rate_pass2), and R45 and R46, found after the first pass, that of the second, which is
+not signed off. The status of the others gives the result of the covering test or run in the build of release 1.3
 (commit 9f6a699, run name rebuild_9f6a699), which one ``make signoff`` made from a clean checkout, with the design at
 P = 6. Release 1.3 is a full-layer respin of both levels, and where its changes bear on an item, the status
 says so. Where that build does not repeat a test, the status names the earlier run and says whether its
@@ -103,13 +104,21 @@ result still holds.
        +34.6 ps and +9.8 ps in flat timing (release 1.3), against -27.5 ps flat in top_pass6
    * - R9
      - With the staggered waveforms, the aligned capture edge can't follow the last shift edge of group 3
-       directly, and a change of ``scan_en`` was never timed.
-     - minor
+       directly, and a change of ``scan_en`` was never timed: every sign-off mode held it by case analysis,
+       and the protocol gave no time from its change to the next scan clock edge.
+     - moderate
      - Every scan clock stays low for one period between shift and capture in both directions, and
-       ``scan_en`` changes only then.
-     - scan shift simulation on the final netlist
-     - passes on both final netlists, through the engine's 10 chains and the block's 48, with the block's
-       182 spare flops left off the chains (release 1.3)
+       ``scan_en`` changes only then, at least 2.5 ns before the next scan clock edge. The ``capture``
+       constraints of both levels leave ``scan_en`` free and time it in that window, at the top to every
+       scan flop, clock gate, engine pin and clock multiplexer select (a data check against the clock that
+       the select gates), and in an engine from 3.5 ns after the edge to every scan flop and clock gate.
+     - sign-off setup and hold in ``capture`` at both corners of both levels, and the scan shift
+       simulation on the final netlists for the stitching and the protocol's order
+     - closed in the second pass (run full_rate_pass2): ``capture`` setup +703.2 ps in the engine's sign-off
+       (``scan_en`` to the staging register's input slice) and +1,022.7 ps in the top's (``scan_en`` to a
+       queue SRAM's clock gate) at the slow corner, with the multiplexer data checks in the mode; hold
+       +9.8 ps and +8.2 ps at the fast corner. The scan shift simulation passes on both final netlists and
+       fails if its stimulus moves ``scan_en`` within a limit that it does not meet (6 ns, seen once)
    * - R10
      - With every SRAM at its full 3 or 4 mW, the block drew 188 mW on 300 x 200 um (3.1 W/mm2). Scaled from
        the kit's figures, the top alone read 2.5% at peak and 3.2% at 1.25 times peak, and one source point
@@ -470,8 +479,10 @@ result still holds.
        and the hand-off check holds every resolved file to the name. A full-layer pass may choose again. The
        register named first, from release 1.3's layouts, was 1.59% off on the routed 8-position engine.
      - view sessions, hand-off check, sign-off sdc and clocks
-     - closed on the first pass: the three view sessions named it at -0.44, -0.45 and -0.49 ps from the mean, and
-       the engine's sign-off passed sdc and clocks with it. The hand-off was not run on this pass
+     - open: the second pass's engine stood 4.3% from the mean on the first name, so a register was chosen
+       again on its final layout (``g_column[1].u_column/group_sum_q[26]``, within 0.10% at all three
+       corners, and sign-off passed sdc and clocks with it), but on a rebuild from synthesis it stood 2.0%
+       off. A fixed name does not survive a full-layer rebuild
    * - R43
      - The top's worst slew rose to 0.307 ns in releases 1.3 and 1.4, because a legalization after the global
        route step's repair moved a driver with no margin held (R35).
@@ -480,8 +491,8 @@ result still holds.
        step's last incremental route, and legalizes and routes the changed nets. ``make top-slew`` reports
        the worst slew at every corner with its margin.
      - sign-off electrical, ``make top-slew``
-     - open: the repair left 237.9 ps at the global route, but the routed top reads 302.8 ps at ``wire5942/A``
-       at the slow corner, 5.4% under the limit
+     - open: in the second pass the repair left 252.3 ps at the global route, but the routed top reads
+       312.5 ps at ``wire5562/A`` at the slow corner, 2.3% under the limit (first pass 302.8 ps)
    * - R44
      - The engine's M5 strap offsets were numbers tuned to release 1.3's SRAM columns. At P = 8 the wider core
        moves the columns 5.94 um east, and an x16 clock buffer at a row end beside the east column read
@@ -490,5 +501,26 @@ result still holds.
      - ``flow/engine/pdn.tcl`` counts the offsets from the east column, which gives release 1.3's offsets on
        its geometry.
      - sign-off ir of the engine
-     - open: 0.448% on ``VDD`` in the first pass, whose top stands on that engine. A second engine with the
-       counted offsets read 0.249% and 0.218% (``signoff run --only ir``)
+     - closed in the second pass: 0.224% on ``VDD`` and 0.216% on ``VSS`` in the engine's sign-off (0.448% in
+       the first pass)
+   * - R45
+     - A locator delivery to an engine whose staging register was full stalled after two beats, and the
+       dispatcher's one delivery held every other engine's locator until a context of that engine finished:
+       a sector on ``u_engine3`` came out 7,636 cycles after both halves were in, against a search of 4,376.
+     - serious
+     - An engine keeps ``loc_ready`` low from the last beat of a locator until a context loads it, so the
+       dispatcher starts a delivery only into an empty staging register. The interface specification bounds
+       the start at 50 cycles after the later half when the context is free.
+     - bench run ``stalled_delivery`` (top and engine lists), which fails above search + 50 + 32 cycles
+     - closed on the RTL: 7,513 cycles on the previous RTL, 4,401 now, and the run passes at every P from 6
+       to 10. The guards' proof is open on the repaired RTL (record "Formal checks of the sequence guards")
+   * - R46
+     - ``loc_ready`` and ``din_ready`` were high in the cycle in which the top's logic was already in reset,
+       so a beat offered then was taken at the edge that cleared the input slice and lost. An engine's
+       ``loc_ready``, ``din_ready`` and ``din_free`` were one edge late the same way.
+     - moderate
+     - Every port's ready register clears on the reset one edge ahead of the logic behind it. The release
+       is unchanged.
+     - bench runs ``reset_ready`` of both testbenches, and the reset checks of every run
+     - closed on the RTL: both fail on the previous RTL (a beat taken at edge 4 of the top's reset and edge
+       2 of an engine's) and pass now

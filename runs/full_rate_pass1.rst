@@ -1,6 +1,9 @@
 First full pass of the full-rate block
 ======================================
 
+The second full pass (record "Second full pass of the full-rate block") follows this one, and its
+pictures replaced this pass's in ``runs/img/full_rate/``.
+
 The first full pass takes both levels at 8 positions a visit to GDS and through ``signoff run`` and the
 project's checks. It was built in the working build at 8 threads (run full_rate_pass1 in ``runs/runs.csv``),
 from the sources of commit 7744b68 with the changes named below, and it is not a clean rebuild. Every

@@ -93,3 +93,28 @@ Rerun by hand from the check's own mutant build, mutants 90 and 93 also fail the
 to 4. Every run of the extra bench passes with no mutant on. The extra
 bench does not count at a release, where the engine's figures stay at 29 of 30 and 18 of 20, both above
 their bars. The top's bench was not changed, so the top's mutants were not run again.
+
+Repaired locator delivery
+-------------------------
+
+After the release 2.0 repairs (commit 26d3f67) an engine holds ``loc_ready`` low from the last beat of a
+locator until a context unloads it. The engine's sign-off of the second full pass (run full_rate_pass2)
+gave::
+
+    PASS  mutants      2 of 2 items passed, 1050 s
+    all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    note: all: 96.7% by the design's own bench alone, which is what binds at a release
+    note: survivor 20 (all): rtl/pcse_skid.sv:58: u_stage.u_input_slice.spare_data[0] inverted
+    note: control: 90.0% by the design's own bench alone, which is what binds at a release
+    note: survivor 90 (control): rtl/pcse_skid.sv:45: 'spare_valid || take' stuck at 1, in the logic of
+          u_stage.u_input_slice.spare_next
+
+Mutants 20 and 90 were caught before by the ``stalls`` run, where beats waited in the staging register's
+input slice while the register was full. The repair removes that case: the port takes a locator's last beat
+at the edge that sets the hold, the slice passes it on at the next, and no beat enters until the register
+has been unloaded, so the slice's output never stalls and its spare entry is never loaded. Both mutants
+change only that entry and are equivalent for every stimulus that the engine's interface allows, and no
+test can catch them. The tool did not prove them equivalent, and they count as survivors. The spare entry
+of this one slice is now dead logic, left in place because the repair adds no other change. The top's
+mutants were run in the top's sign-off of the same pass.

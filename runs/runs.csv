@@ -68,3 +68,7 @@ full_rate_pass1,pcse_engine,signoff,9.5,0.0,11.7,0,0,5761,38399,46.0,SIGNOFF OPE
 full_rate_p8b,pcse_engine,signoff,,,,0,,,,,second engine with the M5 offsets counted from the SRAM columns at 4 threads: signoff --only ir 0.249% on VDD and 0.218% on VSS
 full_rate_pass1,pcse_top,grt,60.7,0.0,12.6,0,,,,,on the first pass engine's views: die 390.744 x 258.12 um from the engines; route_repair after the last incremental route took the worst slew from 308.1 to 237.9 ps with 6 cells added
 full_rate_pass1,pcse_top,signoff,48.2,0.0,9.2,0,78,3240,,,SIGNOFF FAIL (25 passed; routing drc lvs on 78 route violations at the spine's clock multiplexers after a route stopped at 5 iterations; rebuilt on stale bumps since renewed; record; levels open); flat +40.8/+9.2 ps; tree 532.8/72.3 ps; shift IR 1.657%; functional IR 1.106%/1.374% on the new bumps; worst slew 302.8 ps
+full_rate_pass2,pcse_engine,grt,11.2,0.0,,0,,,,,second pass after the release 2.0 repairs at 8 threads: core 161.46 x 117.18 um from the synthesized netlist; no overflow; 217 hold buffers
+full_rate_pass2,pcse_engine,signoff,14.8,0.0,9.8,0,0,5751,34083,45.73,SIGNOFF OPEN (28 passed; record of release 1.3) on the second run after structure (stale loc_last allowance) and ir (stale pending row) failed the first; capture +703.2 ps from scan_en; ir 0.224%/0.216%; port skew 33.5 ps; views on g_column[1].u_column/group_sum_q[26] written with engine-views-write
+full_rate_pass2,pcse_top,grt,29.5,0.0,,0,,,,,on the second pass engine's views: die 390.744 x 259.20 um; multiplexers clear of the M5 strap pairs; no overflow after 15 extra iterations; route_repair left the worst slew at 252.3 ps
+full_rate_pass2,pcse_top,signoff,19.2,0.0,8.2,0,0,3271,15513,,SIGNOFF OPEN (29 passed; levels and record) on the second run after exceptions (a multicycle reason above its group) and rebuilt (first pass bumps) failed the first; detailed route 11602 to 0 in 7 iterations; capture +1022.7 ps from scan_en; ir 1.303%/1.390%; shift IR 1.600%; worst slew 312.5 ps; flat func +19.1 ps and shift +431.7 ps at the slow corner while capture did not finish

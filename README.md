@@ -10,7 +10,7 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed top](runs/img/full_rate/pcse_top_final.png)
 
-The picture is the routed top of release 2.0's first full pass (run full_rate_pass1), drawn on M6 and M7:
+The picture is the routed top of release 2.0's second full pass (run full_rate_pass2), drawn on M6 and M7:
 the four engines, the queue SRAMs in the spine, and the signal runs through the channel and the spine's
 logic lane. Release 1.4's routed top is in `runs/img/pcse_top_final.png` and its engine in
 `runs/img/pcse_engine_final.png`.
@@ -26,53 +26,64 @@ release).
 
 **Release 2.0, the full-rate block, is in progress on main.** It sets `POSITIONS` to 8, so that the block
 sustains 4.1 GB/s for four flash channels, with release 1.4's flag rule folded into the sources and eleven
-scan chains an engine. Its RTL is frozen (`runs/rtl_freeze_2.0.rst`) and both levels have had a first full
-pass (`runs/full_rate_pass1.rst`, run full_rate_pass1), which is not signed off. What failed there is listed
-in `signoff/pending` and is the work of the closure. The outline goals of release 2.0 are not locked yet.
-The table's figures come from that pass, built in the working build from commits 7744b68 to e207d2e (the
-record says which stage read which change), unless a row names another run.
+scan chains an engine. After its first full pass three faults were mended (record of the RTL freeze,
+`runs/rtl_freeze_2.0.rst`): a locator delivery that stalled at one engine held the locators of all the
+others, the input ready outputs were high in the cycle in which the logic behind them was already in
+reset, and `scan_en` was timed by no sign-off mode. Both levels then had a second full pass
+(`runs/full_rate_pass2.rst`, run full_rate_pass2), which is not signed off: both levels end OPEN on their
+sign-off records, which hold release 1.3's figures until release 2.0 records its own. The outline goals of
+release 2.0 are not locked yet. The table's figures come from that pass, built in the working build from
+commit ed0ad70 with the engine's views written at e764a64 (the record says which stage read which change),
+unless a row names another run.
 
-| target | specification | release 2.0, first pass | run |
+| target | specification | release 2.0, second pass | run |
 |---|---|---|---|
 | positions per visit (P) | 6 to 10 | 8 | `rtl/pcse_pkg.sv` |
-| throughput | at least 4096 MB/s, 512.5 MB/s a position | 4118.9 MB/s, 514.9 MB/s a position | bench workload run (`runs/p8_sources.rst`) |
-| bench runs on the RTL | all pass | 15 of 15 (12 in the top's list, `threshold_equal` and `relocate` as extra benches, 3 in the engine's list) | `runs/p8_sources.rst` |
+| throughput | at least 4096 MB/s, 512.5 MB/s a position | 4118.9 MB/s, 514.9 MB/s a position | sign-off bench, workload run |
+| bench runs on the RTL | all pass | every run passes: the top's 12 listed runs with `threshold_equal`, `relocate`, `stalled_delivery` and `reset_ready` as extra benches, and the engine's own bench | sign-off bench of both levels, `make test` 15 of 15 |
 | positions test | every P from 6 to 10 | 10 passed, 0 failed | `tests/run_positions.sh` |
-| formal guards | proved | 5 passed, 0 failed | `make formal` (`runs/formal_guards.rst`) |
-| cells at synthesis | engine at most 52,000, top at most 24,000 | 34,013 and 14,875 (sign-off counts) | sign-off, sizing record |
-| engine setup and hold | met | +9.5 ps and +11.7 ps | engine sign-off, full_rate_pass1 |
-| engine port register skew | 45.5 ps | 37.0 ps | engine sign-off |
-| engine static IR drop, functional | 0.4% of the 3% | 0.448% on VDD (open), 0.247% on VSS; 0.249% and 0.218% on a second engine with the corrected grid | engine sign-off |
-| engine utilization | 46% within 1 point | 46.0% of 18,833 um2 | target checks |
-| engine die | 46% outline (goal not locked) | 163.62 x 118.80 um, 19,438 um2 | engine sign-off |
-| scan chains | at most 500 flops, within 10% | engine 11 of 440 or 441 flops | target checks |
-| top setup and hold (sign-off, on the engine's views) | met | +48.2 ps and +9.2 ps in `func` (slack passed in every mode at both corners) | top sign-off |
-| flat timing, both levels' final netlists | met | setup +40.8 ps, hold +9.2 ps in every mode at both corners | flat timing script |
-| insertion delay from the corner pin | at most 595 ps | 532.8 ps in `func` at the slow corner, at most 532.8 ps in any mode | clock tree script |
-| skew across the hierarchy | at most 100 ps | 72.1 ps in `func` at the slow corner, at most 72.3 ps in any mode and corner | clock tree script |
-| shift IR drop with the stagger | 0.4% an engine, 2.0% the top | engine 0.343%; top 1.657% (group 1, VSS) | shift IR script |
-| top static IR drop, functional | 2.0% of the 3% | VDD 1.106%, VSS 1.374% | top sign-off ir on the new bump sources |
-| top worst slew | kit limits, 30% margin planned | 302.8 ps at the slow corner, 5.4% under the limit | `make top-slew` |
-| top routing and LVS | clean | 78 violations left at the spine's clock multiplexers (open) | top sign-off routing and lvs |
-| top die | outline from the engines (goal not locked) | 390.744 x 258.12 um, 100,859 um2 | top sign-off size |
-| scan chains, block | at most 500 flops, within 10% | 52 chains of 440 to 444 flops, 0.9% apart; the scan shift simulation passes on both final netlists | target checks, scan shift simulation |
+| formal guards | proved | open: 4 passed, 1 failed (the proof, on four fairness invariants that the delivery repair makes false in the harness) | `make formal` (`runs/formal_guards.rst`) |
+| cells at synthesis | engine at most 52,000, top at most 24,000 | 34,083 and 15,513 | sign-off |
+| engine setup and hold | met | +14.8 ps and +9.8 ps; `capture` +703.2 ps, from `scan_en` | engine sign-off |
+| engine port register skew | 45.5 ps | 33.5 ps | engine sign-off |
+| engine static IR drop, functional | 0.4% of the 3% | VDD 0.224%, VSS 0.216% | engine sign-off |
+| engine utilization | 46% within 1 point | 45.7% of 18,920 um2 | engine sign-off |
+| engine die | 46% outline (goal not locked) | 163.62 x 119.34 um, 19,526 um2 | engine sign-off |
+| top setup and hold (sign-off, on the engine's views) | met | +19.2 ps and +8.2 ps; `capture` +1,022.7 ps, from `scan_en` | top sign-off |
+| flat timing, both levels' final netlists | met | `func` and `shift` pass at both corners (setup +19.1 ps, hold +8.2 ps); the `capture` sessions did not finish and were stopped (open) | flat timing script |
+| insertion delay from the corner pin | at most 595 ps | 528.3 ps in `func` at the slow corner, at most 532.0 ps in any mode | clock tree script |
+| skew across the hierarchy | at most 100 ps | 84.5 ps in `func` at the slow corner, at most 84.9 ps in any mode and corner | clock tree script |
+| shift IR drop with the stagger | 0.4% an engine, 2.0% the top | engine 0.176%; top 1.600% (group 1, VSS) | shift IR script |
+| top static IR drop, functional | 2.0% of the 3% | VDD 1.303%, VSS 1.390% | top sign-off |
+| top worst slew | kit limits, 30% margin planned | 312.5 ps at `wire5562/A` at the slow corner, 2.3% under the 320 ps limit | top sign-off electrical |
+| top routing, DRC and LVS | clean | clean: detailed route to no violation at its 7th iteration | top sign-off |
+| top die | outline from the engines (goal not locked) | 390.744 x 259.20 um, 101,281 um2 | top sign-off |
+| scan chains, block | at most 500 flops, within 10% | 52 chains of 440 to 444 flops, 0.9% apart; the scan shift simulation passes on both final netlists (11 and 52 chains) | target checks, scan shift simulation |
 
-Sign-off of the first pass gave:
+Sign-off of the second pass gave:
 
-    SIGNOFF OPEN pcse_engine (not signed off): 27 passed; open: ir, record
-    SIGNOFF FAIL pcse_top (not signed off): 25 passed; failed: routing, drc, lvs, rebuilt, record; open: levels; not applicable: frozen, antenna, faults
+    SIGNOFF OPEN pcse_engine (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, goals
+    SIGNOFF OPEN pcse_top (not signed off): 29 passed; open: levels, record; not applicable: frozen, antenna, faults
 
-The top's rebuilt check failed on a stale copy of its bump sources, which is now renewed (its ir and
-rebuilt items then passed on their own run). Routing, DRC and LVS fail on 78 route violations at the
-spine's clock multiplexers, and both records hold release 1.3's figures. Each is listed in
-`signoff/pending`.
+The first sign-off run of each level failed on items that this pass made stale, which were mended before
+the runs above: the engine's structure (an allowance for an unread `loc_last`, which the staging register
+now reads) and ir (the first pass's pending row for its drop), and the top's exceptions (a multicycle whose
+reason stood above its group rather than above it) and rebuilt (the bump sources of the first pass's
+outline, now renewed). Routing, DRC and LVS are clean at the top, where the first pass held 78 route
+violations at the spine's clock multiplexers.
 
-`make ci` from a fresh clone of 162a6fa, with an empty `HOME` on an otherwise idle machine, gave 12 passed,
-0 failed in 28.4 minutes (1,704 s of steps), against 20.0 minutes for release 1.4. Two steps grew with the
-larger engine: the engine through global placement (598 s, about 290 s at P = 6 on an idle machine), which
-synthesizes and places it, and the top's bench with mutants and coverage (332 s against about 180 s). CI is
-therefore over its budget of about 20 minutes, and moving those steps to a make target that a release runs
-is open. The commit after it adds records and pictures only.
+The engine's tree, route and ECO stages ran with the first pass's port-budget register, and the top's ECO
+stage with the ECO script before its last correction, so a `make` of this commit rebuilds the engine from
+its tree stage and the top's ECO and final stages. A rebuild of the engine from synthesis with the committed files (working build folder `orfs_b`) reached
+GDS after the ECO script's correction, with +36.1 ps and +7.1 ps in its ECO session, but the named
+register stood 2.86 ps (2.0%) from the mean at the slow corner there, so its views would stop. A fixed
+register does not survive a rebuild, and the rule for the port budgets' reference is open.
+
+CI was last measured from a fresh clone of 162a6fa, with an empty `HOME` on an otherwise idle machine: 12
+passed, 0 failed in 28.4 minutes, against 20.0 minutes for release 1.4, because the engine's synthesis and
+global placement and the top's bench with mutants grew at 8 positions. The landing of a873df9 passed CI in
+1,657 s. The second pass adds three extra bench runs, which the mutant and coverage checks run, and CI was
+not measured again.
 
 ### Release 1.4
 
@@ -134,28 +145,32 @@ coverage and mutants, the constraints in all three modes, scan, the supply grids
 at both levels and flat, routing and DRC, the outline goals, the spare cells, sign-off of both levels and
 the hand-off views.
 
-Closed for release 2.0 so far: the sources at 8 positions with the flag rule folded in (`tb/` equals the
-locked testbench), the bench with 4118.9 MB/s, the positions test at every P from 6 to 10, `make formal` on
-the new RTL (the 1,989 assertions of the guards' invariant set and the base case, on the harness with one
-reset from power-up in functional mode), the RTL freeze, eleven chains an engine, the port budgets' named
-reference register, the top's slew repair after the global route step, and the trial IR map that kept the
-derived outline.
+Closed for release 2.0 so far: the sources at 8 positions with the flag rule folded in, the bench with
+4118.9 MB/s, the positions test at every P from 6 to 10, the RTL freeze and the two RTL repairs after it
+(each with a bench run that fails on the previous RTL: `stalled_delivery`, and `reset_ready` at both
+levels), `scan_en` timed in `capture` at both levels and corners in the window that the interface
+specification now states (at least 2.5 ns from its change to the next scan clock edge), the interface
+specification's start bound of 50 cycles for a sector's context, eleven chains an engine, the engine's
+grid with counted M5 offsets (drop 0.224%), the top's clock multiplexers clear of the strap pairs (route,
+DRC and LVS clean), and the trial IR map that kept the derived outline.
 
-Open for release 2.0 (each in `signoff/pending` where sign-off judges it, and in the first pass's record):
-- The engine's functional drop on `VDD`, 0.448% against 0.4%, from M5 strap offsets tuned to release 1.3's
-  SRAM columns. The grid now counts them from the columns, and a second engine with it read 0.249%, but the
-  first pass's top stands on the first engine.
-- The engine's setup margin fell to +9.5 ps on the `dout_ready` input, and its port register skew is
-  37.0 ps against 45.5 ps.
-- The top's detailed route left 78 violations at the clock multiplexers of the spine (routing, and six
-  shorts in LVS), where the select nets of `u_clkmux_engine0` meet the trunks.
-- The top's worst slew is 302.8 ps, 5.4% under the limit, at `wire5942/A`, after the new repair in the
-  global route step had left 237.9 ps there.
-- The sign-off records of both levels hold release 1.3's figures until release 2.0 records its own.
-- CI takes 28.4 minutes against about 20, because the engine's synthesis and global placement and the
-  top's bench with mutants grew at 8 positions.
-- The hand-off views, the layout pictures and `tests/formal/pdr.sh` were not run on the first pass. Later
-  resets and test mode stay outside the guards' proof.
+Open for release 2.0 (each in `signoff/pending` where sign-off judges it, and in the records):
+- The guards' proof fails on the repaired RTL (`make formal`: 4 passed, 1 failed). Four fairness invariants
+  no longer hold in the harness, whose engine may hold its staging register for any time, while the real
+  engine holds it for at most one search. The plan's hand bound of 47 sectors stands unchecked.
+- The port budgets' named register does not survive a rebuild: on this pass's engine the first name stood
+  4.3% from the mean, and on a rebuild from synthesis the new name stood 2.0% off. The engine's tree, route
+  and ECO stages of this pass ran with the first name, and the top's ECO stage with the ECO script before
+  its correction, so their stamps do not match the committed files.
+- Two engine mutants survive in the staging register's input slice, whose spare entry the delivery repair
+  leaves unreachable (record "Mutants on the RTL"). One top mutant survives by the design's bench alone
+  (27, `u_engine2.u_merge.rmw3_flips[7]` stuck at 0).
+- The top's worst slew is 312.5 ps at `wire5562/A`, 2.3% under the limit, against the 30% margin planned.
+- The sign-off records of both levels hold release 1.3's figures until release 2.0 records its own, so
+  both levels end OPEN.
+- CI took 28.4 minutes at its last measurement against about 20, and was not measured on this pass.
+- The hand-off views (`make handoff`, `make handoff-check`) and `tests/formal/pdr.sh` were not finished on
+  this pass; the record says what ran. Later resets and test mode stay outside the guards' proof.
 - The engine's views still assume an ideal slew at its clock pin and lump its output wires into pin loads,
   which leaves up to 13.5 ps of setup optimism across the boundary (integration notes, section Timing the
   engine from its Liberty).
@@ -194,6 +209,6 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog 13 or later, KLayout and Python 3.
 | `make scan-slew` | the worst slew on the top's own scan chains, from its final layout and sign-off parasitics |
 | `make test` | every bench run outside sign-off, and the bench at P = 6 to 10 |
 | `tests/formal/pdr.sh` | property-directed reachability on the guards' harness, three tasks of up to 3 hours each; it fails while its tasks are undecided, and is not the proof |
-| `make formal` | the formal checks of the sequence guards: bounded, cover and mutant tasks with SymbiYosys, then the proof by `tests/formal/split.sh` (about 26 minutes on six CPUs) |
+| `make formal` | the formal checks of the sequence guards: bounded, cover and mutant tasks with SymbiYosys, then the proof by `tests/formal/split.sh` (about 46 minutes on four CPUs); the proof fails on the repaired RTL |
 
 `build/` holds every result and is not committed.
