@@ -82,8 +82,8 @@ register does not survive a rebuild, and the rule for the port budgets' referenc
 CI was last measured from a fresh clone of 162a6fa, with an empty `HOME` on an otherwise idle machine: 12
 passed, 0 failed in 28.4 minutes, against 20.0 minutes for release 1.4, because the engine's synthesis and
 global placement and the top's bench with mutants grew at 8 positions. The landing of a873df9 passed CI in
-1,657 s. The second pass adds three extra bench runs, which the mutant and coverage checks run, and CI was
-not measured again.
+1,657 s. From a fresh clone of 747eca6 with an empty `HOME`, on this machine with no other run of the
+project, `.ci/run` gave 12 passed, 0 failed in 20.7 minutes.
 
 ### Release 1.4
 
@@ -168,7 +168,8 @@ Open for release 2.0 (each in `signoff/pending` where sign-off judges it, and in
 - The top's worst slew is 312.5 ps at `wire5562/A`, 2.3% under the limit, against the 30% margin planned.
 - The sign-off records of both levels hold release 1.3's figures until release 2.0 records its own, so
   both levels end OPEN.
-- CI took 28.4 minutes at its last measurement against about 20, and was not measured on this pass.
+- CI took 28.4 minutes at 162a6fa and 20.7 minutes at 747eca6, on a machine of another speed, so the growth
+  of its steps at 8 positions is not settled.
 - The hand-off views (`make handoff`, `make handoff-check`) and `tests/formal/pdr.sh` were not finished on
   this pass; the record says what ran. Later resets and test mode stay outside the guards' proof.
 - The engine's views still assume an ideal slew at its clock pin and lump its output wires into pin loads,
