@@ -21,10 +21,12 @@ project's own checks on the changed layouts. The sign-off tool ended with these 
 
 These notes describe release 1.4. Release 2.0, the full-rate block, is being built and is not delivered. It
 tests 8 positions a visit and sustains 4.12 GB/s (4118.9 MB/s in the workload run), keeps release 1.4's flag
-rule, and changes what you integrate in three ways: the block has 52 scan chains (``scan_in`` and
-``scan_out`` are 52 bits wide, eleven chains an engine and eight at the top), its die grows to
-390.744 x 258.12 um, and every pin position follows from that outline. Wait for its release before you
-take its views.
+rule, and changes what you integrate in five ways: the block has 52 scan chains (``scan_in`` and
+``scan_out`` are 52 bits wide, eleven chains an engine and eight at the top), its die grows (390.744 x
+259.20 um in its second full layout pass, full_rate_pass2), every pin position follows from that outline,
+``loc_ready`` and ``din_ready`` are low after edge 3 of a reset rather than edge 4, and ``scan_en`` must
+change at least 2.5 ns before the next scan clock edge, which the ``capture`` constraints of both levels
+time at both corners. Wait for its release before you take its views.
 
 Every layout figure below that is labelled "release 1.3" holds for release 1.4 too, unless the section
 Relocate change (release 1.4) gives another, because no cell, pin or wire of either level moved but the
@@ -392,7 +394,7 @@ that samples the new level of ``rst_n`` as edge 1, the ports behave as follows.
      - after ``rst_n`` falls
      - after ``rst_n`` rises
    * - ``loc_ready``, ``din_ready``
-     - low after edge 3
+     - low after edge 4
      - high after edge 4, first transfer at edge 5
    * - ``dout_valid``, ``dout_last``, ``dout_uncorrectable``, ``dout_over_threshold``, ``loc_error``,
        ``din_error``
@@ -462,18 +464,15 @@ ordinary input. Each pattern follows this protocol.
 
 #. Shift with ``scan_en`` at 1 and the four staggered scan clocks.
 #. Keep all four scan clocks low for one full period (5 ns) after the last shift edge, and change
-   ``scan_en`` to 0 only in this period, at least 2.5 ns before the capture pulse.
+   ``scan_en`` to 0 only in this period.
 #. Give one capture pulse on ``scan_clk0``. ``scan_clk1`` to ``scan_clk3`` are not used in capture.
-#. Keep all scan clocks low for one full period again, and change ``scan_en`` to 1 only in this period, at
-   least 2.5 ns before the first shift edge on ``scan_clk0``.
+#. Keep all scan clocks low for one full period again, and change ``scan_en`` to 1 only in this period.
 #. Shift out, which also shifts in the next pattern.
 
 The dead periods are needed because the aligned capture edge can't follow the last shift edge of group 3
-directly. The clock multiplexers switch while their inputs are low. The ``capture`` constraints of both
-levels time ``scan_en`` in this window at both corners: at the top from the pin to every scan flop, clock
-gate, engine pin and multiplexer select, with the pin moving up to 2.5 ns after a ``scan_clk0`` edge and
-the next edge 5 ns after it, and in an engine from its pin, which it reaches up to 3.5 ns after that edge,
-to every scan flop and clock gate.
+directly. The clock multiplexers switch while their inputs are low. The sign-off of release 1.4 doesn't
+time ``scan_en``: every one of its modes holds it at a constant by case analysis, so a change of
+``scan_en`` is safe only in the dead periods, while all scan clocks are low.
 
 The scan shift simulation runs without delays. It checks the stitching, the order of the staggered groups
 and the protocol above, but not the timing between the groups. That timing rests on the ``shift`` timing

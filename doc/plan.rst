@@ -1007,8 +1007,8 @@ free or finish within that search. At most three of those sectors are left to st
 each, before the 42 cycles of this sector's own delivery. With the longest search, 5836 cycles at P = 6, that
 is 6019 cycles, in which the data bus, at one sector per 129 cycles at most, dispatches at most 47 sectors.
 The guards therefore protect against a fault only. This bound is derived by hand, and no bench run reaches
-either guard. The formal checks of the guards (``make formal``) prove them unreachable by induction, with no
-assumption on engine latency, for one reset from power-up in functional mode.
+either guard. The formal checks of the guards (``make formal``) don't prove this on the present RTL, because
+their harness lets an engine hold its staging register for any time.
 
 Area and die
 ~~~~~~~~~~~~
