@@ -205,15 +205,17 @@ result still holds.
        ``tests/formal/pdr.sh`` for the two 128-number guards of the intake and the dispatcher.
      - closed. The ``alias`` run passes on the RTL and both netlists (release 1.3). With 6-bit numbers it
        fails, as the record "Cases from the second reading of the plan" shows, which also derives by hand
-       that no legal stream reaches either guard. ``make formal`` proves both guards unreachable on
-       ``pcse_top`` in functional mode, with each engine reduced to its staging register and every engine,
-       data and configuration behaviour left free. The induction step of the 1,989 assertions of the
-       invariant set passes one assertion at a time (``tests/formal/split.sh``, Yices), and so does the base
-       case. Mutants of both guards fail as they should, and the intake mutant also fails the split. On the
-       RTL of release 1.3, ``make formal`` from a clone of 9f6a699 gave 5 passed and 0 failed, with the
-       proof passed in 1,295 s and its base case in 28.6 s. It covers
-       one reset from power-up and not test mode, and it rests on one solver: of 13 checks run again in
-       Z3, 10 passed and 3 timed out (record "Formal checks of the sequence guards")
+       that no legal stream reaches either guard. On the RTL of release 1.3, ``make formal`` proved both guards
+       unreachable on ``pcse_top`` in functional mode, with each engine reduced to its staging register and
+       every engine, data and configuration behaviour left free. On the present RTL its proof fails on the
+       four ``skip_turn`` invariants, because the harness lets an engine hold its staging register for any
+       time. On release 1.3's RTL the induction step of the 1,989 assertions of the invariant set passed
+       one assertion at a time (``tests/formal/split.sh``, Yices), and so did the base case; mutants of
+       both guards failed as they should, and the intake mutant also failed the split. ``make formal``
+       from a clone of 9f6a699 gave 5 passed and 0 failed, with the proof passed in 1,295 s and its base
+       case in 28.6 s. That proof covered one reset from power-up and not test mode, and it rested on one
+       solver: of 13 checks run again in Z3, 10 passed and 3 timed out (record "Formal checks of the
+       sequence guards")
    * - R18
      - Two offset arrays of 30 bumps a rail put bumps of the two rails 35 um apart on a 50 um pitch, so the
        IR sources and strap sizing rested on sites that can't exist.

@@ -1072,7 +1072,7 @@ Static drop is linear in current, so the limit of 3% at 1.25 times the peak is 3
 measured peak. The limits share it as 0.4% inside an engine and 2.0% from the bumps to the engine pins,
 because the drops of the two levels add. At the estimated 131 mW on 379.94 x 251.64 um, the block draws
 about 1.4 W/mm2. The measured 120.1 mW of release 1.3 on its 378.864 x 250.56 um die is 1.27 W/mm2.
-The full-rate block's die of 390.744 x 258.12 um keeps the bump array at eight columns and five rows (20
+The full-rate block's die of 390.744 x 259.20 um keeps the bump array at eight columns and five rows (20
 bumps a rail), since a sixth row needs a die at least 266 um tall. Its trial shift map read at most 1.785%
 on the top (group 0, ``VDD``, scaled to sign-off by release 1.3's offset), so the outline and grid stay.
 
