@@ -28,42 +28,32 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Port budgets against the mean clock arrival
-# The budgets count from one named register. The register nearest the mean, picked in each session, moved in
-# the metal-only release 1.4 on femtoseconds of extracted arrival, so the name is fixed here and only a
-# full-layer pass may choose it again. On the final layout of the second pass at 8 positions, this register
-# was within 0.10% of the mean in the view sessions of all three corners (0.19 ps at most), and within 0.33%
-# on that pass's global route. Once the tree is built its offset from the mean is printed at every
-# corner. Sessions that write views or hand-off constraints set ::port_reference_strict, and there an offset
-# beyond 1% of the mean, the tolerance that sign-off allows a budget counted from the mean, stops reading.
-# Other sessions (crossing and power tools, which read no parasitics) only print it. Before the tree the
-# budgets count from the ideal clock.
-set reference_name {g_column[1].u_column/group_sum_q[26]$_DFF_P_/CLK}
-set port_reference [get_pins -quiet $reference_name]
-if {[llength $port_reference] != 1} {
-  error "port budgets: the netlist has no reference register $reference_name"
-}
-set outside [list -clock clk]
-set reference_means [lindex [::clock_arrival::measure clk] 2]
-if {[dict size $reference_means]} {
+# The budgets count from the register nearest the mean clock arrival at every corner of the session, which
+# at_mean_arrival picks, so that they follow the tree of each build: sign-off counts every port budget from
+# that mean. Once the tree is built the register and its offset from the mean are printed at every corner.
+# Sessions that write views or hand-off constraints set ::port_reference_strict, and there an offset beyond
+# 0.5 ps stops reading. Before the tree the budgets count from the ideal clock.
+set outside [at_mean_arrival clk]
+set port_reference {}
+if {[llength $outside] == 4} {
+  set port_reference [lindex $outside end]
+  set reference_means [lindex [::clock_arrival::measure clk] 2]
   set reference_arrivals [::clock_arrival::at_vertex [lindex [$port_reference vertices] 0] rise 1]
   dict for {reference_corner reference_mean} $reference_means {
     if {![dict exists $reference_arrivals clk $reference_corner]} {
       error "port budgets: clk does not reach [get_full_name $port_reference] upright at $reference_corner"
     }
     set reference_offset [expr {[dict get $reference_arrivals clk $reference_corner] - $reference_mean}]
-    puts [format "port budgets: %s %+.2f ps from the mean of %.1f ps at %s" [get_full_name $port_reference] \
+    puts [format "port budgets: %s %+.3f ps from the mean of %.1f ps at %s" [get_full_name $port_reference] \
       [expr {$reference_offset * 1e12}] [expr {$reference_mean * 1e12}] $reference_corner]
-    if {abs($reference_offset) > 0.01 * $reference_mean} {
-      set reference_nearest [get_full_name [lindex [at_mean_arrival clk] end]]
-      set reference_message "port budgets: the reference is beyond 1% of the mean at $reference_corner,\
-        and nearest the mean now is $reference_nearest"
+    if {abs($reference_offset) > 0.5e-12} {
+      set reference_message "port budgets: the register nearest the mean is beyond 0.5 ps of it at $reference_corner"
       if {[info exists ::port_reference_strict] && $::port_reference_strict} {
         error $reference_message
       }
       puts "$reference_message (not judged in this session)"
     }
   }
-  set outside [list -clock clk -reference_pin $port_reference]
 }
 set_input_delay {*}$outside -max 450 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]

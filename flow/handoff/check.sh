@@ -38,7 +38,7 @@ for level in pcse_engine pcse_top; do
     failed=1
 done
 
-# Hold the engine's constraints to the register that its port budgets count from
+# Each of the engine's constraints counts its port budgets from one register
 bash flow/handoff/check_reference.sh "$handoff"/pcse_engine/pcse_engine_*_*.sdc || failed=1
 
 # Time one netlist at one mode and corner in OpenSTA

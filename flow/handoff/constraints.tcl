@@ -8,8 +8,8 @@ read_db $::env(VIEW_ODB)
 read_spef $::env(VIEW_SPEF)
 
 # Read the mode's constraints after the tree
-# The port budgets count from the register that the constraints name, which they hold to the mean clock
-# arrival at this corner.
+# The port budgets count from the register nearest the mean clock arrival at this corner, which the
+# constraints pick and hold within 0.5 ps of that mean.
 set ::clock_tree_built 1
 set ::port_reference_strict 1
 read_sdc $::env(VIEW_SDC)

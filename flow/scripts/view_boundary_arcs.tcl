@@ -70,9 +70,9 @@ set period [get_property [all_clocks] period]
 # Input slews of the check tables, up to the pins' slew limit
 set slews {10 20 40 80 160 320}
 
-# Find the register that the constraints name for the port budgets
+# Find the register that the constraints picked for the port budgets
 if {![info exists ::port_reference] || [llength $::port_reference] != 1} {
-  error "view_boundary_arcs: the constraints name no port reference register"
+  error "view_boundary_arcs: the constraints picked no port reference register"
 }
 set reference $::port_reference
 puts "view_boundary_arcs: input budgets count from [get_full_name $reference]"

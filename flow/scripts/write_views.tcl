@@ -38,8 +38,8 @@ foreach lib [concat $libs $::env(ADDITIONAL_LIBS)] {
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Read the constraints without driving cells and derates, with the clock propagated
-# The parasitics are read first, because the constraints check their reference register against the mean
-# clock arrival.
+# The parasitics are read first, because the constraints pick their reference register by the mean clock
+# arrival.
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::writing_views 1
 set ::clock_tree_built 1
