@@ -10,7 +10,9 @@ rtl=${1:-rtl}
 build=${2:-build/four_state}
 shift $(($# > 2 ? 2 : $#))
 kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
-time_limit=${FOUR_STATE_TIME_LIMIT:-120}
+# Wall-clock guard against a hung compile or simulation, each timed on its own. The bench bounds the
+# simulated cycles itself; the simulation of the 8-position RTL took 144 s on one core of a 2.0 GHz Xeon.
+time_limit=${FOUR_STATE_TIME_LIMIT:-600}
 
 fail() {
   echo "four-state: $1"
