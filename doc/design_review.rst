@@ -8,9 +8,9 @@ R16 to R19 came from a further reading of the plan. Every fix below is in the sp
 came from reading the first full pass, R27 to R30 from the passes up to release 1.0, R31 and R32 from
 the passes after it, and R33 to R35 from the findings of release 1.3, whose status is that of release
 1.4's release run (commit 20077aa, run relocate_20077aa). R36 to R46 belong to release 2.0, the full-rate
-block at P = 8. R36 to R44 give the status of its first full pass (run full_rate_pass1) unless they name the
-second (run full_rate_pass2), and R45 and R46, found after the first pass, that of the second, which is
-not signed off. The status of the others gives the result of the covering test or run in the build of release 1.3
+block at P = 8. R36 to R44 give the status of its first full pass (run full_rate_pass1) unless they name a
+later run (the second pass, full_rate_pass2, or the rebuild rebuild_0545381), and R45 and R46, found
+after the first pass, that of the second, which is not signed off. The status of the others gives the result of the covering test or run in the build of release 1.3
 (commit 9f6a699, run name rebuild_9f6a699), which one ``make signoff`` made from a clean checkout, with the design at
 P = 6. Release 1.3 is a full-layer respin of both levels, and where its changes bear on an item, the status
 says so. Where that build does not repeat a test, the status names the earlier run and says whether its
@@ -475,16 +475,13 @@ result still holds.
        in release 1.4 (a metal-only change) on femtoseconds of extracted arrival, and which at the tree stage
        of release 1.3 stood 1.26% from the mean on sign-off's extraction.
      - moderate
-     - The engine's constraints name one register (``g_column[3].u_column/group_sum_q[16]``), chosen on the
-       8-position pass over the tree estimate, the flow's extraction and the view sessions (0.56% at most).
-       Where views and hand-off constraints are written, an offset beyond 1% of the mean stops the session,
-       and the hand-off check holds every resolved file to the name. A full-layer pass may choose again. The
-       register named first, from release 1.3's layouts, was 1.59% off on the routed 8-position engine.
+     - The engine's constraints take the register that ``at_mean_arrival`` picks in each session, nearest the
+       mean at every corner loaded. Sessions that write views or hand-off constraints load one corner and
+       stop on an offset beyond 0.5 ps, and the hand-off check holds each resolved file to one register.
      - view sessions, hand-off check, sign-off sdc and clocks
-     - open: the second pass's engine stood 4.3% from the mean on the first name, so a register was chosen
-       again on its final layout (``g_column[1].u_column/group_sum_q[26]``, within 0.10% at all three
-       corners, and sign-off passed sdc and clocks with it), but on a rebuild from synthesis it stood 2.0%
-       off. A fixed name does not survive a full-layer rebuild
+     - closed: in the rebuild of both levels from synthesis at 0545381 (run rebuild_0545381), the view and
+       hand-off sessions picked registers within 0.002 ps of the mean, the hand-off check passed, and the
+       engine's sign-off passed sdc (29 of 29) and clocks (15 of 15)
    * - R43
      - The top's worst slew rose to 0.307 ns in releases 1.3 and 1.4, because a legalization after the global
        route step's repair moved a driver with no margin held (R35).

@@ -72,3 +72,7 @@ full_rate_pass2,pcse_engine,grt,11.2,0.0,,0,,,,,second pass after the release 2.
 full_rate_pass2,pcse_engine,signoff,14.8,0.0,9.8,0,0,5751,34083,45.73,SIGNOFF OPEN (28 passed; record of release 1.3) on the second run after structure (stale loc_last allowance) and ir (stale pending row) failed the first; capture +703.2 ps from scan_en; ir 0.224%/0.216%; port skew 33.5 ps; views on g_column[1].u_column/group_sum_q[26] written with engine-views-write
 full_rate_pass2,pcse_top,grt,29.5,0.0,,0,,,,,on the second pass engine's views: die 390.744 x 259.20 um; multiplexers clear of the M5 strap pairs; no overflow after 15 extra iterations; route_repair left the worst slew at 252.3 ps
 full_rate_pass2,pcse_top,signoff,19.2,0.0,8.2,0,0,3271,15513,,SIGNOFF OPEN (29 passed; levels and record) on the second run after exceptions (a multicycle reason above its group) and rebuilt (first pass bumps) failed the first; detailed route 11602 to 0 in 7 iterations; capture +1022.7 ps from scan_en; ir 1.303%/1.390%; shift IR 1.600%; worst slew 312.5 ps; flat func +19.1 ps and shift +431.7 ps at the slow corner while capture did not finish
+rebuild_0545381,pcse_engine,grt,15.2,0.0,,0,,,,,rebuild of both levels from synthesis at 0545381 in an empty build folder at 8 threads: no overflow; 249 hold buffers at global route
+rebuild_0545381,pcse_engine,signoff,20.0,0.0,10.2,0,0,5745,34083,,SIGNOFF OPEN (28 passed; record of release 1.3); sdc 29 of 29 and clocks 15 of 15 with the register picked in each session (views within 0.002 ps of the mean); capture +715.4 ps from scan_en; ir 0.222%/0.218%; port skew 30.8 ps
+rebuild_0545381,pcse_top,grt,,0.0,,0,,,,,on the rebuild's engine views: no overflow; 246 hold buffers; route_repair left the worst slew at 248.1 ps
+rebuild_0545381,pcse_top,signoff,39.9,0.0,7.3,0,1,3257,15513,,SIGNOFF FAIL (28 passed; failed: routing; levels and record open); detailed route left one M6 short between u_engine2 and net6824 (to its scan_in[3]) after 64 iterations; capture +1099.8 ps from scan_en; ir 1.216%/1.318%; worst slew 302.5 ps

@@ -72,18 +72,25 @@ reason stood above its group rather than above it) and rebuilt (the bump sources
 outline, now renewed). Routing, DRC and LVS are clean at the top, where the first pass held 78 route
 violations at the spine's clock multiplexers.
 
-The engine's tree, route and ECO stages ran with the first pass's port-budget register, and the top's ECO
-stage with the ECO script before its last correction, so a `make` of this commit rebuilds the engine from
-its tree stage and the top's ECO and final stages. A rebuild of the engine from synthesis with the committed files (working build folder `orfs_b`) reached
-GDS after the ECO script's correction, with +36.1 ps and +7.1 ps in its ECO session, but the named
-register stood 2.86 ps (2.0%) from the mean at the slow corner there, so its views would stop. A fixed
-register does not survive a rebuild, and the rule for the port budgets' reference is open.
+The engine's constraints count the port budgets from the register nearest the mean clock arrival, which
+each timing session picks again (design review, R42). A rebuild of both levels from synthesis at commit
+0545381 (`runs/rebuild_0545381.rst`, run rebuild_0545381), with the steps of `make signoff` through the
+top's sign-off, gave the sign-off lines below. The engine passed sdc (29 of 29) and clocks (15 of 15), and
+its view sessions picked registers within 0.002 ps of the mean at all three corners. The top failed on
+routing: its detailed route ended with one M6 short between `u_engine2`'s abstract and the wire from a
+hold buffer to that engine's `scan_in[3]`, where the second pass had routed clean (open). The hand-off views and their check passed on
+this rebuild, with every engine constraint file counting its budgets from one register.
+
+    SIGNOFF OPEN pcse_engine (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, goals
+    SIGNOFF FAIL pcse_top (not signed off): 28 passed; failed: routing; open: levels, record; not applicable: frozen, antenna, faults
 
 CI was last measured from a fresh clone of 162a6fa, with an empty `HOME` on an otherwise idle machine: 12
 passed, 0 failed in 28.4 minutes, against 20.0 minutes for release 1.4, because the engine's synthesis and
 global placement and the top's bench with mutants grew at 8 positions. The landing of a873df9 passed CI in
 1,657 s. From a fresh clone of 747eca6 with an empty `HOME`, on this machine with no other run of the
-project, `.ci/run` gave 12 passed, 0 failed in 20.7 minutes.
+project, `.ci/run` gave 12 passed, 0 failed in 20.7 minutes. The landing of 0545381 passed CI in 2,102 s. With
+run rebuild_0545381's documents on 0545381, `.ci/run` from a fresh clone gave 12 passed, 0 failed in 32.8
+minutes on 7 cores of a 2.0 GHz Xeon, beside that run's top route.
 
 ### Release 1.4
 
@@ -158,10 +165,10 @@ Open for release 2.0 (each in `signoff/pending` where sign-off judges it, and in
 - The guards' proof fails on the repaired RTL (`make formal`: 4 passed, 1 failed). Four fairness invariants
   no longer hold in the harness, whose engine may hold its staging register for any time, while the real
   engine holds it for at most one search. The plan's hand bound of 47 sectors stands unchecked.
-- The port budgets' named register does not survive a rebuild: on this pass's engine the first name stood
-  4.3% from the mean, and on a rebuild from synthesis the new name stood 2.0% off. The engine's tree, route
-  and ECO stages of this pass ran with the first name, and the top's ECO stage with the ECO script before
-  its correction, so their stamps do not match the committed files.
+- A `make signoff` from a clean checkout fails the top's routing check: the rebuild at 0545381 (run
+  rebuild_0545381) left one M6 short at the right edge of `u_engine2`, between its abstract and net
+  `net6824` (hold buffer `hold6833` to `u_engine2/scan_in[3]`), after 64 detailed-route iterations. The
+  cause is not known yet.
 - Two engine mutants survive in the staging register's input slice, whose spare entry the delivery repair
   leaves unreachable (record "Mutants on the RTL"). One top mutant survives by the design's bench alone
   (27, `u_engine2.u_merge.rmw3_flips[7]` stuck at 0).
@@ -200,7 +207,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog 13 or later, KLayout and Python 3.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of every landing: the model tests; the four-state reset simulation; `signoff --only lock,design,bench,mutants,coverage` on the top and on the engine; the engine through global placement with its chains, `signoff --early` and the macro and grid checks on that database; the engine legalized with its floorplan, scan and layer checks; the top synthesized against a trial abstract of that engine, with `signoff --early` on its netlist. It ends with a line `N passed, N failed`. |
-| `make signoff` | both levels from a clean checkout to GDS and views (each through the ECO stage), `signoff` on the engine beside the top's flow and then on the top, the project's own checks (four-state simulation, target checks, scan shift simulation, flat timing, clock tree, shift IR map, IR map pictures), the layout pictures and the hand-off views with their check. `SIGNOFF_RECORD=1` records both sign-off runs in `runs/signoff.csv`. It takes about four hours and is run outside CI |
+| `make signoff` | both levels from a clean checkout to GDS and views (each through the ECO stage), `signoff` on the engine beside the top's flow and then on the top, the project's own checks (four-state simulation, target checks, scan shift simulation, flat timing, clock tree, shift IR map, IR map pictures), the layout pictures and the hand-off views with their check. `SIGNOFF_RECORD=1` records both sign-off runs in `runs/signoff.csv`. Its flows and the two sign-off runs took 6.1 hours on 15 cores of a 2.0 GHz Xeon (run rebuild_0545381), and it is run outside CI |
 | `make engine-views`, `make top-final` | each level to GDS (the engine also to its views); a stage reruns only when its inputs' content changes |
 | `make engine-targets`, `make top-targets`, `make targets` | utilization, channel, SLVT share, chains and routing layers of the final layouts |
 | `make scan-sim`, `make flat-timing`, `make clock-tree` | the scan shift simulation, flat timing and the insertion delay and skew check |
